@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 KIT := $(FLOW_HOME)/platforms/asap7
 THREADS := 8
+PYTHON_EXE ?= python3
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
 PLATFORM := build/platform/asap7
@@ -13,12 +14,15 @@ RTL ?= $(sort $(wildcard rtl/*.sv))
 # command line replaces
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: platform synth floorplan place ci-flow check-flow ir-estimate clean-flow FORCE
+.PHONY: platform synth floorplan place cts route gds ci-flow check-flow ir-estimate clean-flow FORCE
 
 platform: $(PLATFORM)/.built
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_5_pin_place.odb
 place: $(FLOW)/3_3_place.odb
+cts: $(FLOW)/4_1_cts.odb
+route: $(FLOW)/5_2_detail_route.odb
+gds: $(FLOW)/6_final.gds
 ci-flow: check-flow
 
 # content stamps
@@ -63,6 +67,16 @@ $(eval $(call stage,2_5_pin_place,pin_place,$(FLOW)/2_4_pdn.odb))
 $(eval $(call stage,3_1_global_place,global_place,$(FLOW)/2_5_pin_place.odb))
 $(eval $(call stage,3_2_scan_stitch,scan_stitch,$(FLOW)/3_1_global_place.odb))
 $(eval $(call stage,3_3_place,place,$(FLOW)/3_2_scan_stitch.odb))
+$(eval $(call stage,4_1_cts,cts,$(FLOW)/3_3_place.odb))
+$(eval $(call stage,4_2_shift_hold,shift_hold,$(FLOW)/4_1_cts.odb flow/constraints/ifu_shift.sdc))
+$(eval $(call stage,5_1_global_route,global_route,$(FLOW)/4_2_shift_hold.odb))
+$(eval $(call stage,5_2_detail_route,detail_route,$(FLOW)/5_1_global_route.odb))
+$(eval $(call stage,6_final,final,$(FLOW)/5_2_detail_route.odb))
+
+# GDS on the seven-layer map, from the final DEF and the kit's cell GDS
+$(eval $(call stamp,gds,scripts/stream_gds.py $(FLOW)/6_final.odb))
+$(FLOW)/6_final.gds: $(STAMPS)/gds.sha256
+	$(PYTHON_EXE) scripts/stream_gds.py $(PLATFORM) $(FLOW)/6_final.def $@ > $(LOGS)/6_gds.log
 
 # checks that CI runs on the placed database
 check-flow: $(FLOW)/3_3_place.odb
@@ -91,12 +105,14 @@ ci-function:
 ci-early: $(FLOW)/3_3_place.odb
 	signoff run signoff/ifu.toml --early $(FLOW)/3_3_place.odb --out $(SIGNOFF_OUT)/early
 
+# own checks: scan shift and four-state reset simulations
+include scripts/own_checks.mk
+
 # protocol models, outside CI
 model:
 	$(MAKE) -C model
 
 # layout picture for the documents, from the placed database
-PYTHON_EXE ?= python3
 
 picture: $(FLOW)/3_3_place.odb
 	ODB=$(FLOW)/3_3_place.odb DEF=$(FLOW)/3_3_place.def openroad -no_init -exit scripts/write_def.tcl

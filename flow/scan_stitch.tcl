@@ -146,6 +146,40 @@ foreach {clock first count} {clk 0 7 axi_clk 7 1} {
     }
 }
 
+# The RTL ties scan_out low. Once the port leaves that net, the tie and
+# any buffer behind it drive nothing, and the net would still carry the
+# port's name into the written netlist.
+proc remove_dead_net {net} {
+    if {[$net getSigType] in {POWER GROUND}} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+    }
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        lappend drivers [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            remove_dead_net $input
+        }
+    }
+}
+
 # stitch
 # SDFH has only QN, so each chain inverts at every stage.
 dict for {chain order} $chains {
@@ -160,8 +194,10 @@ dict for {chain order} $chains {
         set previous [output_net $inst QN]
     }
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $previous
+    remove_dead_net $tied
     puts "chain $chain: [llength $order] registers"
 }
 

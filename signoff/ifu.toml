@@ -29,3 +29,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after global placement"
+
+# the seven-layer platform that the layout was made with
+[platform]
+lef = [
+    "build/platform/asap7/lef/asap7_tech_1x_201209.lef",
+    "build/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "build/platform/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    "build/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]

@@ -1,0 +1,213 @@
+source [file join [file dirname [info script]] common.tcl]
+read_stage 3_3_place
+
+set block [ord::get_db_block]
+
+# macro clock pins off the tree
+# The tree builder gives macros a tree of their own, which clocks them well
+# ahead of the registers that drive their inputs. Their pins are taken off
+# the clock nets here and hung on the register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set iterm [$inst findITerm clk]
+    lappend macro_clocks $inst [[$iterm getNet] getName]
+    $iterm disconnect
+}
+
+# clock gates
+# The RTL's gates are the smallest ICG, and under a gate with 16 to 46
+# registers the tree builder hangs them on the gate's output directly, which
+# put those registers 60 ps behind the rest at FF. Every gate is sized up
+# so that its own load costs no more than a buffer would.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster $gate_master
+        incr gates
+    }
+}
+puts "$gates clock gates sized up"
+detailed_placement
+
+# trees for clk and axi_clk
+# Clock wires are estimated on M5, where the trunks run, and not at the
+# platform's default, which is four times too resistive for them.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -repair_clock_nets
+
+# macros on the register tree
+# A macro's clock pin loads as much as fifty registers, so each macro gets a
+# buffer of its own beside the pin. The buffer copies the leaf buffer
+# nearest the macro among those that clock registers, and hangs on that
+# buffer's input, so the macro is clocked with the registers around it.
+# Leaves behind a clock gate are never taken.
+proc leaf_drivers {root} {
+    set found {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set registers 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                # dummy loads drive nothing
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            } elseif {[string match SDF* $master]} {
+                incr registers
+            }
+        }
+        if {$registers && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+            lappend found $driver
+        }
+    }
+    return $found
+}
+
+foreach {inst root_name} $macro_clocks {
+    set pin [[$inst findITerm clk] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach driver [leaf_drivers [$block findNet $root_name]] {
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf buffer of $root_name for [$inst getName]"
+    }
+    set name clkbuf_macro_[string map {. _} [$inst getName]]
+    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    [$inst findITerm clk] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "macro [$inst getName] beside a copy of [$best getName], [expr {$best_distance / 1000.0}] um away"
+}
+
+# timing with the tree
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# one insertion delay for both clocks
+# axi_clk is aligned with clk at the ports, and paths between the two are
+# timed as synchronous, so its much smaller tree is brought up to the
+# insertion delay of the clk tree by buffers at its root.
+proc insertion {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    return [dict map {corner seconds} $means {sta::time_sta_ui $seconds}]
+}
+
+# a buffer between a net and its loads, placed at the first load
+proc insert_root_buffer {net cell name} {
+    set block [ord::get_db_block]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+# Each round adds as many buffers as the last round's delay per buffer
+# calls for, since each measurement times the whole block.
+set axi_root [[$block findBTerm axi_clk] getNet]
+estimate_parasitics -placement
+set target [dict get [insertion clk] slow]
+set reached [dict get [insertion axi_clk] slow]
+set per_buffer 25.0
+set added 0
+for {set round 0} {$round < 6} {incr round} {
+    puts [format "insertion clk %.1f axi_clk %.1f ps at SS, %d buffers" $target $reached $added]
+    set gap [expr {$target - $reached}]
+    if {$gap < 15} {
+        break
+    }
+    set count [expr {max(1, int(($gap - 5) / $per_buffer))}]
+    for {set index 0} {$index < $count} {incr index} {
+        set axi_root [insert_root_buffer $axi_root BUFx8_ASAP7_75t_L axi_clk_balance_$added]
+        incr added
+    }
+    estimate_parasitics -placement
+    set before $reached
+    set reached [dict get [insertion axi_clk] slow]
+    set per_buffer [expr {max(5.0, ($reached - $before) / $count)}]
+}
+detailed_placement
+global_connect
+estimate_parasitics -placement
+set clk_insertion [insertion clk]
+set axi_insertion [insertion axi_clk]
+foreach corner {slow fast} {
+    puts [format "insertion at %s: clk %.1f axi_clk %.1f ps" $corner \
+        [dict get $clk_insertion $corner] [dict get $axi_insertion $corner]]
+}
+
+report_clock_latency -clock clk
+report_clock_latency -clock axi_clk
+
+# setup and hold repair at both corners
+# The SDC is read again so that port budgets count from the tree's mean
+# arrival. Hold gets a margin of 10 ps for the change from placement
+# estimates to extracted wires.
+read_sdc $sdc_func
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -max_passes 5
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+
+# figures after the tree
+estimate_parasitics -placement
+report_design_area
+report_cell_usage
+report_clock_skew
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+foreach clock {clk axi_clk} {
+    report_checks -path_delay max -corner slow -path_group $clock -group_path_count 3 -fields {fanout capacitance slew} -digits 1
+    report_checks -path_delay min -corner fast -path_group $clock -group_path_count 3 -digits 1
+}
+
+write_stage 4_1_cts

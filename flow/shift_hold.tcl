@@ -1,0 +1,25 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# shift mode alone
+# The functional SDC holds scan_en low, so the chains' SI paths were not
+# repaired with the tree. They are here, with the shift SDC by itself.
+read_db $build/4_1_cts.odb
+set ::clock_tree_built 1
+read_sdc $root/flow/constraints/ifu_shift.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}]
+
+estimate_parasitics -placement
+report_worst_slack -min
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
+
+write_stage 4_2_shift_hold
