@@ -14,13 +14,14 @@ RTL ?= $(sort $(wildcard rtl/*.sv))
 # command line replaces
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: platform synth floorplan place cts route gds ci-flow check-flow ir-estimate clean-flow FORCE
+.PHONY: platform synth floorplan place cts route gds views ci-flow check-flow ir-estimate clean-flow FORCE
 
 platform: $(PLATFORM)/.built
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_5_pin_place.odb
 place: $(FLOW)/3_3_place.odb
 cts: $(FLOW)/4_1_cts.odb
+views: build/views/.built
 route: $(FLOW)/5_2_detail_route.odb
 gds: $(FLOW)/6_final.gds
 ci-flow: check-flow
@@ -78,6 +79,16 @@ $(eval $(call stamp,gds,scripts/stream_gds.py $(FLOW)/6_final.odb))
 $(FLOW)/6_final.gds: $(STAMPS)/gds.sha256
 	$(PYTHON_EXE) scripts/stream_gds.py $(PLATFORM) $(FLOW)/6_final.def $@ > $(LOGS)/6_gds.log
 
+# hand-off views: GDS, abstract, timing models by corner, netlist, SPEF, SDC
+$(eval $(call stamp,views,flow/views.tcl flow/constraints/ifu_func.sdc $(FLOW)/6_final.odb))
+build/views/.built: $(STAMPS)/views.sha256 $(FLOW)/6_final.gds
+	@mkdir -p build/views
+	for corner in slow typical fast; do \
+	    VIEW_CORNER=$$corner $(OPENROAD) -log $(LOGS)/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	cp $(FLOW)/6_final.gds build/views/ifu.gds
+	touch $@
+
 # checks that CI runs on the placed database
 check-flow: $(FLOW)/3_3_place.odb
 	$(OPENROAD) -log $(LOGS)/check_placed.log scripts/check_placed.tcl
@@ -107,6 +118,28 @@ ci-early: $(FLOW)/3_3_place.odb
 
 # own checks: scan shift and four-state reset simulations
 include scripts/own_checks.mk
+
+# clock insertion of both trees, and the floorplan, utilization and SLVT
+# checks again on the routed database
+.PHONY: check-clocks check-final signoff
+
+check-clocks: $(FLOW)/6_final.odb
+	$(OPENROAD) -log $(LOGS)/check_clocks.log scripts/check_clocks.tcl
+
+check-final: $(FLOW)/6_final.odb
+	PLACED_DB=$(FLOW)/6_final.odb $(OPENROAD) -log $(LOGS)/check_final.log scripts/check_floorplan.tcl
+
+# the whole sign-off from a clean checkout: every stage to GDS, the views,
+# the command in full and the own checks, each run even when one before it
+# fails
+signoff: $(FLOW)/6_final.gds views
+	status=0; \
+	signoff run signoff/ifu.toml --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) check-scan NETLIST=$(FLOW)/6_final.v || status=1; \
+	$(MAKE) check-reset-x || status=1; \
+	$(MAKE) check-clocks || status=1; \
+	$(MAKE) check-final || status=1; \
+	exit $$status
 
 # protocol models, outside CI
 model:

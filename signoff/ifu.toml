@@ -2,6 +2,9 @@ include = "signoff/ifu.limits.toml"
 design = "design.json"
 patience = 4
 
+# axi_clk is clk divided by two outside the block, rising edges aligned
+related_clocks = [["axi_clk", "clk"]]
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
@@ -22,6 +25,32 @@ sdc = ["flow/constraints/ifu_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/ifu_shift.sdc"]
+
+# resets: asserted at once, released through two flops of their own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stages*"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin and released through the clk synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_rst_sync.stages*"]
+modes = ["func"]
+reason = "axi_rst_n is asynchronous at the pin and released through the axi_clk synchroniser"
+
+# write data that no register holds
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[3]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]",
+         "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]",
+         "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+         "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]",
+         "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+         "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the writable registers CTRL, CMD and ERRINJ use bits 0 to 2 and 4 to 7 of byte 0; the other bits and byte strobes are ignored, as the register map gives"
 
 # scan chains are stitched by the flow after global placement
 [[inserted]]
