@@ -80,12 +80,13 @@ $(FLOW)/6_final.gds: $(STAMPS)/gds.sha256
 	$(PYTHON_EXE) scripts/stream_gds.py $(PLATFORM) $(FLOW)/6_final.def $@ > $(LOGS)/6_gds.log
 
 # hand-off views: GDS, abstract, timing models by corner, netlist, SPEF, SDC
-$(eval $(call stamp,views,flow/views.tcl flow/constraints/ifu_func.sdc $(FLOW)/6_final.odb))
+$(eval $(call stamp,views,flow/views.tcl scripts/pin_order.tcl flow/constraints/ifu_func.sdc $(FLOW)/6_final.odb))
 build/views/.built: $(STAMPS)/views.sha256 $(FLOW)/6_final.gds
 	@mkdir -p build/views
 	for corner in slow typical fast; do \
 	    VIEW_CORNER=$$corner $(OPENROAD) -log $(LOGS)/views_$$corner.log flow/views.tcl || exit 1; \
 	done
+	$(OPENROAD) -log $(LOGS)/pin_order.log scripts/pin_order.tcl
 	cp $(FLOW)/6_final.gds build/views/ifu.gds
 	touch $@
 

@@ -80,6 +80,24 @@ Make reruns a stage only when the hash of one of its inputs changes (build/flow/
    * -
      - flow/place.tcl (port buffers, repair of slew and capacitance, detailed placement)
      - 3_3_place.odb
+   * - `make cts`
+     - flow/cts.tcl (gate sizing, trees, macro clock buffers, `axi_clk` insertion, setup and hold repair in `func`)
+     - 4_1_cts.odb
+   * -
+     - flow/shift_hold.tcl (scan enable and test mode trees, hold repair in `shift`)
+     - 4_2_shift_hold.odb
+   * - `make route`
+     - flow/global_route.tcl (global route, setup and hold repair on its parasitics, fill)
+     - 5_1_global_route.odb
+   * -
+     - flow/detail_route.tcl (M2 to M7)
+     - 5_2_detail_route.odb
+   * - `make gds`
+     - flow/final.tcl, scripts/stream_gds.py
+     - 6_final.odb, .def, .v and .gds
+   * - `make views`
+     - flow/views.tcl, one session per corner
+     - build/views
    * - `make ci-flow`
      - scripts/check_placed.tcl, scripts/check_floorplan.tcl
      - pass or fail
@@ -368,14 +386,19 @@ The remedies open are a longer landing for each feed point along its strap, whic
 Clocks
 ------
 
-`clk` and `axi_clk` enter at the centre of the south edge and each gets its own tree.
-The `clk` tree serves 10,355 registers (P1b), 93 clock gates and the ten macros, and `axi_clk` the 73 registers of the AXI4-Lite slave and its synchroniser.
-The macros are to be clocked from the nearest leaf buffer of the register tree, because the tree builder otherwise gives them a macro tree of their own that runs ahead of the registers and costs hold buffers on every macro input.
-The tree step follows placement and is not part of this flow yet.
-It must take the macros' clock pins off their net before clock tree synthesis and hang them on the register tree after it, and estimate clock wires with M5's resistance (`set_wire_rc -clock -layer M5`) rather than the platform's default.
+`clk` and `axi_clk` enter at the centre of the south edge and each gets its own tree, built by flow/cts.tcl.
+Clock wires are estimated with M5's resistance (`set_wire_rc -clock -layer M5`) rather than the platform's default, which is about four times higher.
 Clock gates are the RTL's `ifu_clock_gate` instances and those that synthesis adds for enabled registers that the RTL left ungated (`clockgate` with ICGx1_ASAP7_75t_R, at least 8 registers a gate).
+The tree step sizes all 85 gates to ICGx4_ASAP7_75t_L, because with the smallest gate the registers under small gates came 50 to 70 ps after those under large ones.
 Every gate's test enable is `test_mode`, so shift clocks every register.
-Both clocks are ideal up to placement.
+
+The macros' clock pins are taken off their net before the tree is built, since the tree builder would give them a tree of their own that runs ahead of the registers.
+After the tree, each macro gets a buffer of its own beside its clock pin, a copy of the nearest leaf buffer that clocks ungated registers, driven from that leaf buffer's input.
+A macro's clock pin loads 25 fF, as much as fifty registers, so it is never added to a leaf net itself.
+
+`axi_clk` is aligned with `clk` at the ports and paths between the two are timed as synchronous, so both trees must end at the same insertion delay.
+The `axi_clk` tree is brought up to the mean insertion delay of `clk` at SS by BUFx8 buffers at its root, and scripts/check_clocks.tcl holds the two means within 30 ps of each other at every corner on the routed database.
+The integration notes give both insertion delays.
 
 Scan
 ----

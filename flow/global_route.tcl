@@ -28,11 +28,6 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_incremental.rpt
 
-# filler in every gap
-# Decaps and fillers go in before detailed routing, so the router sees
-# their M1 shapes. The taps stay.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
 check_placement -verbose
 
 # figures at global route
