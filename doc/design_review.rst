@@ -5,6 +5,7 @@ The plan was reviewed before design work against the requirements alone, by work
 Each finding below gives the failing case, its severity, the fix now in the specification, and the test or run that covers it.
 Bench cases are cases of the `review` run of tb/ifu_tb.sv, named by their printed label.
 Each was seen to fail once on a scratch copy of the RTL with its fix removed, as the second table records.
+R15 to R19 come from a second reading of the plan after the RTL was written. Each was tried on the RTL with a new bench case first, and R15, R17 and R19 turned out to be handled already.
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +87,31 @@ Each was seen to fail once on a scratch copy of the RTL with its fix removed, as
      - Low
      - Open. The refill should prefer the invalid way whose tag equals the frame, so that it overwrites the damaged copy
      - None yet; the bench's random seeds do not reach it
+   * - R15
+     - Way 2 holds line X and is the victim of Y's fill. The tag row is read two cycles before its write, and a demand read of X in the free cycle between them gets X's tag with Y's data and reaches F2 in the cycle after the write, when the plan no longer counts the way as invalid. A read of Y in that cycle misses after Y's miss register is freed, and Y is requested again
+     - High
+     - Already in the RTL: the mask is taken in F1, and the miss register stays live for joins until the end of the cycle after the tag write. The hazard rule now says so
+     - CASE R15
+   * - R16
+     - Four misses of one bank return eight beats in eight cycles, and a replay or a first line takes F0 while a beat waits. The overflow that the plan expected cannot happen, because a full buffer outranked the first line, but the buffer then stays full while beats keep coming, and the next redirect's first line waited for the run to end
+     - High
+     - The first line outranks a full buffer. A beat that then finds no room is refused, its miss register sends the request again once both beats are in, and the tag write counts the beats of the last request only
+     - CASE R16, CASE L2-4 of the `models` run
+   * - R17
+     - Nothing commits and four entries are free. Two blocks leave two free, a branch in the newest entry redirects with two more blocks, and a second such redirect overwrites an uncommitted entry. During the reset sweep the same enqueue would start a read of a tag row that the sweep has not written
+     - Medium
+     - R10's rule: while `bp_ready` is low a redirect brings no more blocks than it discards, so this redirect comes alone and the predictor keeps its blocks. The queue is empty during the sweep, so no redirect brings a block then
+     - CASE R17
+   * - R18
+     - Every fill of a demand line comes back with an error. The line is not installed, so it is fetched again and misses again, and the core waits with no exception. Installing it instead would let the next read hit corrupt data with the fault bit clear
+     - High
+     - The fill is not installed, and the line that waited on it for its own line leaves once with `line_b_fault` set and makes no new request
+     - CASE R18
+   * - R19
+     - Older even line E and younger odd line O are in G together. A fill beat takes the even bank's F0, so O is read a cycle before E and leaves first, and if E then misses, O leaves a second time after the rewind
+     - High
+     - Already in the RTL: a group leaves G only when both banks take its lines into F0 in the same cycle. The specification now says so
+     - CASE R19
 
 .. list-table:: Fixes removed in scratch copies
    :header-rows: 1
@@ -120,5 +146,23 @@ Each was seen to fail once on a scratch copy of the RTL with its fix removed, as
    * - R9
      - The odd bank compares against the even bank's frame
      - Cycle 88: request for a line that no block reaches
+   * - R15
+     - The victim mask ends at the tag write, and a miss register cannot be joined in its last cycle
+     - At 5,852 ns the RTL's assertion that at most one way hits fires, because the incoming line was filled into a second way
+   * - R16
+     - A full fill buffer outranks the first line (the RTL before the fix)
+     - Cycle 343: replay in cycle 0 of the stream, redirect in cycle 4: first line in cycle 9
+   * - R16
+     - The first line outranks a full buffer, but no beat is refused
+     - At 396 ns the RTL's assertion on the fill buffer count fires
+   * - R17
+     - The bench's predictor brings its blocks with every redirect
+     - At 183 ns the FTQ's assertion that a redirect's enqueue has room fires
+   * - R18
+     - The waiting line is fetched again after the failed fill (the RTL before the fix)
+     - Cycle 3083: no line delivered for 3000 cycles with 1 lines expected
+   * - R19
+     - Each line of a group enters F0 as soon as its own bank is free
+     - Cycle 205: the odd slot carries the line of index 7, where the line of index 6 was expected
 
 R5 and R9 are timing and floorplan findings, so their bench cases are functional stand-ins: the ITLB request must come from a register, and each bank must compare against its own frame.

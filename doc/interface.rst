@@ -124,6 +124,8 @@ An enqueue is accepted in every cycle in which `bp_ready` is high, and an enqueu
 `bp_ready` and `bp_tail` are registered, so they show the state after the previous cycle's enqueue, commit and redirect.
 Because `bp_ready` falls while fewer than four entries are free, the cycle after it falls still has room for two blocks.
 While `bp_ready` is low, a redirect may bring an enqueue only if it discards at least as many entries as it enqueues, so that redirects in a row cannot overfill the queue.
+A redirect that discards fewer comes alone, and the predictor keeps its blocks until `bp_ready` is high.
+During the sweep after a `clk` reset the queue is empty and `bp_ready` is low, so no redirect may bring an enqueue.
 An enqueue while `bp_ready` is low and without a redirect is a protocol error and is dropped.
 The taken flag travels with the block and returns on the north slot of the block's last line, so that the predecoder can check that a branch stands at the predicted end.
 
@@ -269,7 +271,7 @@ One slot per bank, with `b` standing for `even` or `odd`.
    * - `line_b_fault`
      - out
      - 1
-     - The ITLB reported a fault; the data is undefined
+     - The ITLB reported a fault, or the line's own fill came back with an error; the data is undefined
    * - `line_b_taken`
      - out
      - 1
@@ -369,7 +371,15 @@ Requests of different miss registers may go in any order.
 The L2 answers each request with exactly two beats, one of each number, in either order, and may interleave beats of different requests, at most one beat per cycle.
 There is no back-pressure on fills.
 A beat is taken only when its id and line address match a live miss register whose request the L2 has taken and which has not yet taken that beat number. Any other beat is dropped and counted, and sets the sticky status bit.
-A fill with the error bit set on either beat is not installed. After both beats its tag write marks the victim way invalid, because its data has been overwritten. The miss register is then freed, the error is counted once for the fill, the sticky status bit is set, and a demand line that waited on it is fetched again and misses again.
+
+Such a beat is refused if, in the cycle after it is on the pins, its bank's fill buffer is full and the first line after a redirect holds that bank.
+A refused beat is neither written nor counted as dropped.
+Once both beats of the request are in, and every beat taken from it has been written, the miss register sends the same request again with the same id, and the L2 answers it as a new request.
+The error bit of a refused beat counts as that of any other beat.
+
+A fill with the error bit set on either beat is not installed. After both beats its tag write marks the victim way invalid, because its data has been overwritten. The miss register is then freed, the error is counted once for the fill, and the sticky status bit is set.
+The demand line that waited on that fill for its own line leaves once, with `line_b_fault` set and its data undefined, and makes no further request.
+A demand line that waited on it only because the fill evicts the line's way is fetched again.
 At most four miss registers of one bank can be live for one set, one for each way. A fifth miss to that set is fetched again until one of them frees.
 
 Control port (east)
@@ -523,7 +533,7 @@ Latency and throughput
 ----------------------
 
 The cycle in which a redirect with its enqueue is on the pins is cycle 0.
-Its first line is on the north pins in cycle 4 when it hits its predicted way, no fill buffer is full and the line is in the first bank cycle free after the redirect.
+Its first line is on the north pins in cycle 4 when it hits its predicted way, whatever the fill traffic, unless `decode_stall` was high in the cycle before or a sweep runs.
 A way replay adds 3 cycles to that line.
 A miss adds the L2's latency and the fill: with no other traffic, the line is on the north pins 9 cycles after the cycle in which the second beat of its fill is on the `l2_fill_` pins.
 
@@ -544,7 +554,7 @@ Collisions
    * - Way replay and a fill beat in one bank
      - The replay goes first, unless the bank's two-beat fill buffer is full, in which case the beat goes first
    * - First line after a redirect and a fill beat
-     - The line goes first, unless the fill buffer is full
+     - The line goes first. A beat that arrives for that bank in the same cycle while its fill buffer is full is refused, and the line is requested again
    * - Redirect with an enqueue in the same cycle
      - The blocks are written from `redirect_index` on and fetched first
    * - Redirect with a commit in the same cycle
@@ -558,9 +568,13 @@ Collisions
    * - Prefetch probe of a line that has a live miss register, or that hits
      - The probe is dropped
    * - Read of a line whose fill is in progress
-     - The victim way counts as invalid from the first beat until the tag write, so the read misses and waits on that miss register
+     - The victim way counts as invalid from the first beat written until the end of the cycle after the tag write, so the read misses and waits on that miss register
    * - Read of a line in the victim way of a fill in progress (a line being evicted)
      - The victim way counts as invalid, so a demand line waits on that fill and misses again after it, and a probe is dropped
+   * - Older line of a group whose bank writes a fill beat, younger line in the other bank
+     - Both lines wait, and enter F0 in the same cycle
+   * - Demand line waiting on a fill of its own line that comes back with an error
+     - The line leaves once with `line_b_fault` set
    * - One physical line missed through two sets
      - Each set has its own miss register and its own request
    * - Fill beats of two requests interleaved

@@ -19,10 +19,10 @@ Units
      - Flops
    * - `ifu_ftq`
      - `FTQ_DEPTH` entries of start address, end offset and predictor field; the enqueue stage (both blocks, their indices and valid bits); head and tail; `bp_ready`; the commit outputs
-     - 4,167
+     - 3,213
    * - `ifu_line_gen`
-     - Fetch position (entry, line of the entry, pending entries), registered `decode_stall`, the miss register a line waits on, the epoch, and one G register per bank
-     - 148
+     - Fetch position (entry, line of the entry, pending entries), registered `decode_stall`, the miss register a line waits on and whether it fills the line's own way, the failed-fill mark, the epoch, and one G register per bank
+     - 152
    * - `ifu_prefetch`
      - Probe position (entry, line, distance ahead of the fetch position)
      - 12
@@ -31,13 +31,13 @@ Units
      - 274
    * - `ifu_bank` (each)
      - F1 line registers; F2 line, tag row, frame and data registers; replay register
-     - 1,062
+     - 1,065
    * - `ifu_line_out`
      - The two north slots and `line_odd_first`
      - 1,149
    * - `ifu_miss`
      - Eight miss registers, the fill port register, two-beat fill buffer of each bank, read-modify-write state of each bank, sweep state, L2 request register
-     - 1,876
+     - 1,900
    * - `ifu_csr`
      - AXI4-Lite slave, `CTRL`, `CMD`, `ERRINJ` on `axi_clk`; command copies, eight counters with their registered increments, and the sticky status bits on `clk`
      - 345
@@ -45,8 +45,8 @@ Units
      - 288 pass-through registers
      - 288
 
-Generic synthesis (Yosys, `synth -flatten`) counts 10,428 flops, 93 clock gates and ten macros.
-A line is carried through the pipeline as its 42-bit virtual line address, start and end offsets, FTQ index, and two bits that say whether it is the second line of its block and the last line of its block.
+Generic synthesis (Yosys, `synth -flatten`) counts 9,508 flops, 85 clock gates and ten macros at 24 entries.
+A line is carried through the pipeline as its 42-bit virtual line address, start and end offsets, FTQ index, two bits that say whether it is the second line of its block and the last line of its block, its taken flag, and a bit that marks a line whose own fill failed.
 
 Pipeline
 --------
@@ -81,28 +81,29 @@ Each bank serves one operation per cycle, in this order.
      - Operation
      - Macros
    * - 1
-     - Fill beat, fill buffer holding two beats
-     - Beat 0 writes data macros 0 and 1, beat 1 writes macros 2 and 3, at row {set, victim way}
-   * - 2
      - First group after a redirect
      - Tag row and all four data macros read at {set, predicted way}
+   * - 2
+     - Fill beat, fill buffer holding two beats
+     - Beat 0 writes data macros 0 and 1, beat 1 writes macros 2 and 3, at row {set, victim way}
    * - 3
      - Replay from the replay register
      - Tag row and data read at {set, way that hit}
    * - 4
      - Fill beat, fill buffer holding one beat
-     - As rank 1
+     - As rank 2
    * - 5
      - Tag operation of the miss unit: read-modify-write read or write, or a sweep step
      - Tag macro only
    * - 6
      - Demand group
-     - As rank 2
+     - As rank 1
    * - 7
      - Prefetch probe
      - Tag macro only
 
 The select of every rank is decided from registers early in the cycle.
+When the first group takes F0 from a full fill buffer, a beat that the fill port register hands to that bank in the same cycle is refused (see Miss registers).
 A demand line is then dropped, and its macro enables held low, when F2 of either bank squashes in the same cycle, and a probe is dropped when its own bank replays.
 This squash is the only signal that crosses between the banks, and the path from the F2 tag and frame registers through the compare, the parity check, the predicted-way check and the squash to the enable pins of all ten macros is the one-cycle loop of the design.
 The replay itself is registered, so its address comes from a register.
@@ -142,9 +143,9 @@ A miss register holds the physical line address, VA[12] (which with PA[11:7] giv
    * - Request
      - Allocated; waiting for the request register, which presents the lowest such register to the L2
    * - Fill
-     - Beats are taken when id and line address both match a live register whose request the L2 has taken and which has not yet taken that beat number. Any other beat is dropped and counted. Beats that arrive during the reset sweep are dropped without a count
+     - Beats are taken when id and line address both match a live register whose request the L2 has taken and which has not yet taken that beat number. Any other beat is dropped and counted. Beats that arrive during the reset sweep are dropped without a count. A beat taken while its bank's buffer is full and the first group holds F0 is refused. Once both beats are in and every other beat taken has been written, a register with a refused beat returns to Request
    * - Tag write
-     - Both beats written; the bank's read-modify-write reads the tag row, waits one cycle, then writes the victim slot with the tag and valid set, or with valid clear after a fill error or an invalidate
+     - Both beats of the last request written; the bank's read-modify-write reads the tag row, waits one cycle, then writes the victim slot with the tag and valid set, or with valid clear after a fill error or an invalidate
    * - Retire
      - One cycle after the tag write, then free
 
@@ -152,9 +153,11 @@ The rules below follow :doc:`models` and keep one owner per line and set.
 
 * A demand miss or a probe joins a live register of the same line and set, in any phase, including a cancelled one and one in its retire cycle. Reads that saw the tag row before a tag write reach F2 at most one cycle after it, so the retire cycle covers them.
 * The victim is the first invalid way not held by a live register of the same set. Otherwise it is the first way not held, searching upward (modulo four) from the bank's rotation value. The rotation is a 2-bit counter per bank, 0 after reset, that steps by one at every allocation in that bank and at no other event. With every way held, no register is allocated and the line is refetched.
-* From the first beat written until the register is freed, its victim way is masked in every read of that set. The mask is taken in F1, when it equals the state at the read.
+* From the first beat written until the register is freed, its victim way is masked in every read of that set, across a second request too. The mask is taken in F1, when it equals the state at the read.
+* The beat count that starts the tag write counts the beats of the last request only, so that no beat of an earlier request can still wait in the fill buffer when the register is freed.
 * A demand line whose tag matched only a masked way waits for the register that masks it. A probe in that case is dropped.
 * A demand line may be issued again in the cycle of the tag write it waited on, because its own read comes after the write.
+* Line generation records whether a waiting line joined or allocated the register for its own line, or waits because the fill evicts its way. When a register of its own line is freed after a fill error, the line is issued once more with a mark, and F2 lets it leave with its fault bit set whatever its tags show.
 * A read-modify-write that loses its write cycle to a higher rank reads the row again. No sweep step is taken while a read-modify-write is in progress, and no read-modify-write starts while a sweep runs or waits.
 * The invalidate command cancels every live register at once, so that none of them installs its line, then waits for both banks' read-modify-writes to finish and sweeps 64 rows per bank.
 
@@ -264,7 +267,7 @@ Every gate is an `ifu_clock_gate` with its test enable on `test_mode`, and every
      - Gates
      - Enable
    * - FTQ entry
-     - 32
+     - 24
      - The entry is written from the enqueue stage
    * - Enqueue stage, each block
      - 2

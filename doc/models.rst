@@ -41,7 +41,9 @@ One miss register at a time drives `l2_req_valid` and holds it until `l2_req_rea
 The L2 takes requests in any order and starts each fill at any time after it takes the request.
 It sends the two beats in either order, interleaved with beats of other fills, each with or without `l2_fill_error`.
 A fill that the L2 has started is on the bus, and a reset no longer stops it.
-When both beats are in, the tag write installs the line, or, after an error or an invalidate, frees the miss register without installing it, and the demand lines that waited are fetched again.
+When both beats are in, the model chooses whether one of them was refused for a full fill buffer, and if so the miss register sends its request again under the same id.
+Otherwise the tag write installs the line, or, after an error or an invalidate, frees the miss register without installing it.
+A demand line that waited leaves with its fault bit set after an error and is fetched again after an invalidate.
 A cached line may be replaced at any time.
 
 The model leaves out the pipeline, the tables, all timing and the counters.
@@ -78,7 +80,7 @@ The model starts with `rst_n` asserted, so every run begins with the reset sweep
      - 2 beats
      - 2 beats per bank
 
-F0 serves, in this order: a full fill buffer, the first line after a redirect, a way replay, a fill beat, a tag write, a tag read or sweep step, a demand line from G, a prefetch probe.
+F0 serves, in this order: the first line after a redirect, a full fill buffer, a way replay, a fill beat, a tag write, a tag read or sweep step, a demand line from G, a prefetch probe.
 A probe that finds F0 taken is dropped.
 F2 compares the tag row that F0 read with the line's frame and masks every way that is the victim of a fill that has written a beat.
 A hit on the predicted way delivers the line.
@@ -86,6 +88,7 @@ A hit on another way loads the replay register, writes the way predictor, and sq
 A miss joins or allocates a miss register, squashes the younger lines and rewinds the fetch position to the missed line, which waits in line generation until that miss register is freed.
 A redirect kills every line, replay, probe and rewind in G to F2 at the end of its cycle, and its first line enters G in the same cycle.
 A beat on the fill port enters the fill buffer at the end of its cycle and is written to the victim way in F0 later.
+A beat that finds the buffer full is refused, and the L2 may send that beat again, which stands for the second request that ifu_l2 checks.
 When both beats are written, the tag row is read in F0, held in the F1 register, and written in F0 two or more cycles after the read.
 
 The ITLB maps each page to the frame of the same number and always hits, so the frame travels with the line, and the replay register holds the line's own frame.
@@ -98,6 +101,8 @@ The model leaves out:
 * the invalidate command: a run with it passed 2.87 million states in 374 seconds without an error and was stopped, so the invalidate rules are checked only at message level in ifu_l2, and the rule that a sweep step waits for an open tag read-modify-write is adopted without a model check;
 * a reset in mid-traffic, which ifu_l2 covers;
 * ITLB misses and faults, `decode_stall`, tag parity and the counters;
+* the fault bit of a line whose own fill failed, which ifu_l2 covers; here that line is fetched again;
+* the second request after a refused beat, with the rewrite of the beat already taken, which ifu_l2 and the testbench cover;
 * the request handshake: the L2 takes every request at once, as ifu_l2 covers `l2_req_ready`.
 
 Properties
@@ -163,7 +168,7 @@ Properties
      - Assertion
      - Order
    * - ifu_pipe
-     - The fill buffer never holds a third beat, and a replay never waits behind another
+     - A beat is refused only in a cycle in which the first line after a redirect holds F0, and a replay never waits behind another
      - Assertion
      - Order
    * - ifu_pipe
@@ -187,14 +192,14 @@ Results
      - Time (4 threads)
      - Result
    * - ifu_l2
-     - 460,532
-     - 3,320,132
-     - 24 s
+     - 1,296,932
+     - 12,700,060
+     - 96 s
      - No error
    * - ifu_pipe
-     - 389,328
-     - 14,271,320
-     - 174 s
+     - 371,024
+     - 13,894,616
+     - 170 s
      - No error
 
 The rules fired include the liveness passes, which take most of the time of ifu_pipe.
@@ -225,6 +230,10 @@ Lines A and B lie in one set of one bank and have different frames.
      - Miss register 1 requests A, and beat 0 arrives. The invalidate command is written, then beat 1 arrives, and A is installed with data read before the command
      - Stale line installed
      - 4
+   * - L2-4
+     - Miss register 1 requests A. Beat 0 is refused, and the register sends its request again at once. Beat 1 of the first request then arrives at a register that waits for its request to be taken
+     - Expected beat
+     - 3
    * - P-1
      - B is in way 0. A misses with victim way 0, and its beat 0 is written, so way 0 is masked. A probe of B misses, allocates with victim way 1, and its fill installs B in way 1 while way 0 still holds B
      - Two ways hold one tag
@@ -242,7 +251,7 @@ Lines A and B lie in one set of one bank and have different frames.
      - Two fills write one way
      - 8
    * - P-5
-     - A misses. Beats arrive in three cycles in a row while two redirects in a row put their first lines into F0, and the third beat finds the buffer full
+     - A misses, and a probe of B misses. Beats of A and B arrive in three cycles in a row while two redirects in a row put their first lines into F0, and the third beat finds the buffer full
      - Fill buffer overflow
      - 9
    * - P-6
@@ -264,16 +273,16 @@ These rules are what the models check, and the RTL of `ifu_miss` and `ifu_bank` 
 
 #. A beat of a request made before a reset that arrives during the reset or the sweep is dropped without a count. One that arrives later is taken only under rule 3, and then carries the same bytes as the new request's beat, because the cache is read-only. The model holds such beats to the sweep; the interface specification allows them later.
 #. A miss register is keyed by line address and set. A second miss of the same line and set, demand or prefetch, joins it, and one request goes to the L2.
-#. A beat is taken only when its id names a live miss register whose request the L2 has taken, its line address matches, and that beat number has not arrived. Any other beat is dropped and counted. A miss register is freed only after both beats of its fill, whatever their error bits.
+#. A beat is taken only when its id names a live miss register whose request the L2 has taken, its line address matches, and that beat number has not arrived. Any other beat is dropped and counted. A miss register is freed only after both beats of its fill, whatever their error bits. A request with a refused beat is sent again, under the same id, only after both of its beats are in.
 #. Every miss register live when the invalidate command takes effect completes without installing its line, and a line that waited on it is fetched again.
 #. A read whose tag matches a way masked as the victim of an open fill neither hits nor allocates. A demand line waits on the miss register of that fill and is fetched again when it is freed, and a probe is dropped.
 #. A miss register stays live, for joins and for the victim mask, until the end of the cycle after its tag write, so that an access that read the tag row before the write meets it in F2.
 #. A fill that is not installed, after an error or an invalidate, still runs its tag read-modify-write and writes its victim way invalid, because its beats may already have overwritten that way's data.
 #. The victim way is chosen when the miss register is allocated, among the ways that no other live miss register of the same set and bank holds as victim. With 8 miss registers and 4 ways, a fifth miss to one set and bank finds no way: a demand line is fetched again later and a probe is dropped.
-#. A fill buffer that holds two beats takes F0 ahead of every other request.
+#. The first line after a redirect takes F0 ahead of every other request, and a fill buffer that holds two beats comes next. A beat that finds the buffer full in a cycle in which the first line holds F0 is refused.
 #. From its first written beat until the end of the cycle after its tag write, the victim way of a fill counts as invalid in F2.
 #. A replay or a miss in F2 squashes every younger line in G, F0 and F1, and a replay also squashes the probes in F0 and F1.
 #. Tag reads and writes of a bank are serialised: one read-modify-write at a time, and a sweep step waits while one is between its read and its write.
-#. Line generation holds a line that missed until the miss register that it joined or allocated is freed. A line that found no miss register is issued again at once.
+#. Line generation holds a line that missed until the miss register that it joined or allocated is freed. A line that found no miss register is issued again at once. A line whose own fill failed leaves with its fault bit set and is not fetched again.
 
-Rules 1, 7 and 8 and the mask of rule 5 add to the contract that the ports show, and the interface specification states them.
+Rules 1, 7 and 8, the second request of rule 3, the refusal of rule 9, the fault of rule 13 and the mask of rule 5 add to the contract that the ports show, and the interface specification states them.

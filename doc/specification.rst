@@ -91,7 +91,9 @@ A fetch block is a start virtual address and the offset of its last byte, at mos
 An FTQ entry holds the start address (48 bits), the end offset, the taken flag, and the 64-bit predictor field that returns to the predictor at commit.
 The queue has 24 entries.
 The queue has four positions: the head (oldest uncommitted entry), the fetch position (entry and line of the next demand line), the prefetch position, and the tail.
-`bp_ready` falls while fewer than four entries are free, so the enqueue that comes with a redirect always has room.
+`bp_ready` falls while fewer than four entries are free, so the cycle after it falls still has room for two blocks.
+While it is low, a redirect may bring no more blocks than it discards, so the enqueue that comes with a redirect has room however many redirects follow.
+After a reset the queue is empty and `bp_ready` stays low until the sweep ends, so no redirect can bring a block before every tag row has been written.
 
 Pipeline
 --------
@@ -112,11 +114,31 @@ Pipeline
    * - F3
      - Output registers drive the north pins
 
-F0 serves, in each bank and in this order: the first line after a redirect, a way replay, a fill beat from the fill buffer, a tag read-modify-write or sweep step, a demand line, and a prefetch probe.
-A fill buffer that holds two beats outranks all of them, because fills have no back-pressure.
+F0 serves, in each bank and in this order: the first line after a redirect, a fill buffer that holds two beats, a way replay, a fill buffer that holds one beat, a tag read-modify-write or sweep step, a demand line, and a prefetch probe.
 
 The way-replay loop runs from the F1 tag and frame registers through the compare, the hit encode, the predicted-way check and the F0 address select to the address pins of all ten macros.
 It is one cycle long, and only the squash signal crosses between the banks.
+
+Fill buffer
+-----------
+
+Fills have no back-pressure, and the L2 may send a beat in every cycle, all of them to one bank.
+Each bank buffers two beats and writes one per cycle, so the buffer fills up only after a cycle in which the first line or a replay took F0 from a waiting beat while another beat arrived.
+If a full buffer outranked the first line, a run of beats that keeps arriving would hold the first line back until the run ends, so that eight beats to one bank after a replay would put it on the pins in cycle 9.
+
+The first line therefore outranks the full buffer as well, and a beat that arrives for that bank in that cycle is refused.
+It is not written and not counted as dropped. Once both beats of the request are in and every beat taken has been written, the miss register sends the same request again, and the tag write waits for the beats of the new request.
+A refusal needs two such cycles within one run of back-to-back beats to one bank, the second of them a first line, and costs one more L2 round trip for that line.
+
+A buffer deep enough to need no refusal would cost about 3,100 flops.
+Redirects may come in every other cycle, each with a first line that takes F0, while eight miss registers send 16 beats to one bank in a row, so up to eight beats would wait, six more slots of 256 bits in each bank.
+
+Fill errors
+-----------
+
+A fill with an error on either beat is not installed, and its tag write leaves the victim way invalid.
+The demand line that waited on that fill for its own line leaves once, with its fault bit set and no new request, so an L2 error that persists becomes a fetch fault and not an endless refetch.
+A line that waited on the fill only because the fill evicts its way is fetched again.
 
 Hazard rules
 ------------
@@ -126,7 +148,8 @@ These rules keep lines in program order and keep the tag state owned by one writ
 * A replay or a miss in F2 squashes every younger line in G, F0, F1 and F2 of both banks, and those lines are issued again after it. The output registers' load enable therefore depends on both banks' F2 results.
 * A redirect kills every line, replay, probe and fetch-position rewind in G to F2. Every line carries the epoch of its block, which flips at each redirect, so the predecoder drops lines that were already in F3.
 * A replay carries its frame number in the bank's replay register and squashes that bank's prefetch probes in F0 and F1, so a probe cannot change the frame that the replay is checked against.
-* From the first fill beat until the tag write, F2 treats the victim way of that set as invalid.
+* From the first fill beat written until the end of the cycle after the tag write, F2 treats the victim way of that set as invalid, and a miss of the fill's line joins its miss register. A read issued before the tag write reaches F2 by the cycle after it, so it is checked against both.
+* The two lines of a group enter F0 in the same cycle, so the younger one never reads its bank before the older one.
 * Tag writes of one bank are serialised through the miss unit, and the rules of :doc:`models` keep a probe or demand line that read a tag row before a tag write from allocating a second miss register for the same line.
 
 Memories
@@ -175,8 +198,9 @@ Clocks, resets and modes
      - AXI4-Lite slave, `CTRL`, `CMD`, `ERRINJ`
 
 `axi_clk` comes from the same source as `clk`, divided by two outside the block with rising edges aligned.
-Each clock has its own tree in the block, and the integration notes give the insertion delay of each so that the chip can balance them.
-Paths between the clocks are timed as synchronous paths of one `clk` period, with no synchroniser and no exception.
+Each clock has its own tree in the block, and both trees are balanced to one insertion delay at every corner, which the integration notes give.
+The two clock ports must therefore arrive edge-aligned.
+Paths between the clocks are timed as synchronous paths of one `clk` period, with no synchroniser and no exception, and with 30 ps of skew between the two trees, the limit that sign-off sets on ASAP7 for registers on port paths.
 A value sent between the clocks is held for at least two `clk` cycles, so a command is a toggle that the core side edge-detects.
 
 Each reset is asserted asynchronously and released through a two-flop synchroniser of its clock, and acts as a synchronous reset everywhere else, because ASAP7 has no scan flop with an asynchronous reset.
@@ -202,7 +226,7 @@ Chains 0 to 6 hold `clk` flops and chain 7 the `axi_clk` flops, and chains of on
 Latencies
 ---------
 
-The redirect path, for a first line that hits its predicted way:
+The redirect path, for a first line that hits its predicted way and whose block comes with the redirect:
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +244,8 @@ The redirect path, for a first line that hits its predicted way:
    * - 4
      - F3: the line is on the north pins
 
-The redirect-to-line latency is therefore 4 cycles, within the limit of 5.
+The redirect-to-line latency is therefore 4 cycles, within the limit of 5, whatever the fill traffic, because the first line outranks the fill buffer.
+Only `decode_stall` in the cycle before and a running sweep hold it back.
 A way replay adds 3 cycles, and a miss adds the L2's latency and the fill, as :doc:`microarchitecture` gives.
 
 Timing budgets

@@ -143,7 +143,9 @@ begin
   end;
 end;
 
-procedure fill_beat(k: slot_t; b: beat_t; e: boolean);
+-- r: a beat of the request found its bank's fill buffer full and was refused; the model
+-- decides this when the last beat is in, which is when the block acts on it
+procedure fill_beat(k: slot_t; b: beat_t; e: boolean; r: boolean);
 var m: id_t;
 begin
   -- dropped without a count during the reset and its sweep
@@ -160,7 +162,15 @@ begin
     mshr[m].failed := mshr[m].failed | e;
     mshr[m].old := mshr[m].old | l2[k].old;
     if mshr[m].got[0] & mshr[m].got[1] then
-      mshr[m].state := WRITE;
+      if r then
+        -- the line is requested again under the same id
+        mshr[m].state := REQ;
+        for n: beat_t do
+          mshr[m].got[n] := false;
+        end;
+      else
+        mshr[m].state := WRITE;
+      end;
     end;
   end;
 end;
@@ -260,12 +270,12 @@ ruleset k: slot_t do
     l2[k].flight := true;
   end;
 
-  ruleset b: beat_t; e: boolean do
+  ruleset b: beat_t; e: boolean; r: boolean do
     rule "fill beat"
       l2[k].live & l2[k].flight & !l2[k].sent[b]
     ==>
     begin
-      fill_beat(k, b, e);
+      fill_beat(k, b, e, r);
       l2[k].sent[b] := true;
       if l2[k].sent[0] & l2[k].sent[1] then
         free_slot(k);
@@ -293,12 +303,13 @@ ruleset m: id_t do
       cached[l][s] := true;
     end;
 
-    -- waiting lines hit, or miss again on an error or a cancelled fill
+    -- waiting lines hit, leave with fault set after an error, or miss again after a
+    -- cancelled fill
     for dl: line_t do
       for ds: set_t do
         if demand[dl][ds].state = WAITING then
           if demand[dl][ds].mshr = m then
-            if install then
+            if install | mshr[m].failed then
               set_idle(dl, ds);
             else
               demand[dl][ds].state := MISS;

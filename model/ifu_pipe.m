@@ -350,6 +350,7 @@ ruleset front: 0..2*LINES; probe: 0..LINES; fill: 0..4*MSHRS; pick: way_t do
   var m: id_t;
   var b: beat_t;
   var served: boolean;
+  var first_served: boolean;
   var start_state: array [id_t] of mshr_state_t;
   var line: 0..LINES-1;
   begin
@@ -420,11 +421,13 @@ ruleset front: 0..2*LINES; probe: 0..LINES; fill: 0..4*MSHRS; pick: way_t do
     -- F0 select
     clear_op(o);
     served := false;
-    if fill_buf[1].valid then
-      served := true;
-    elsif g_line.kind = DEMAND & g_line.first then
+    first_served := false;
+    if g_line.kind = DEMAND & g_line.first then
       o := g_line;
       clear_op(g_line);
+      first_served := true;
+    elsif fill_buf[1].valid then
+      served := true;
     elsif old_replay.kind = REPLAY then
       o := old_replay;
       clear_op(replay);
@@ -517,20 +520,25 @@ ruleset front: 0..2*LINES; probe: 0..LINES; fill: 0..4*MSHRS; pick: way_t do
     end;
 
     -- fill port into the fill buffer
+    -- A beat that finds the buffer full is refused. The block then asks for the line
+    -- again, which the model shows as the L2 sending that beat again later.
     if fill > 0 then
       m := (fill - 1) / 4;
-      mshr[m].sent[((fill - 1) / 2) % 2] := true;
-      if phase = RUN then
-        assert !fill_buf[1].valid "fill buffer overflow";
-        if fill_buf[0].valid then
-          b := 1;
-        else
-          b := 0;
+      if phase = RUN & fill_buf[1].valid then
+        assert first_served "beat refused while the fill buffer drains";
+      else
+        mshr[m].sent[((fill - 1) / 2) % 2] := true;
+        if phase = RUN then
+          if fill_buf[0].valid then
+            b := 1;
+          else
+            b := 0;
+          end;
+          fill_buf[b].valid := true;
+          fill_buf[b].id := m;
+          fill_buf[b].beat := ((fill - 1) / 2) % 2;
+          fill_buf[b].failed := (fill - 1) % 2 = 1;
         end;
-        fill_buf[b].valid := true;
-        fill_buf[b].id := m;
-        fill_buf[b].beat := ((fill - 1) / 2) % 2;
-        fill_buf[b].failed := (fill - 1) % 2 = 1;
       end;
     end;
 

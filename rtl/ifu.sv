@@ -230,9 +230,9 @@ module ifu
   logic [CW-1:0]     rewind_pending;
   logic              wait_set;
   logic [MSHR_W-1:0] wait_id;
+  logic              wait_own;
   logic [MSHRS-1:0]  mshr_done;
-  logic              avail_first_even;
-  logic              avail_first_odd;
+  logic [MSHRS-1:0]  mshr_failed;
   logic              avail_demand_even;
   logic              avail_demand_odd;
   logic              replay_blocked_even;
@@ -286,11 +286,11 @@ module ifu
     .rewind_pending    (rewind_pending),
     .wait_set          (wait_set),
     .wait_id           (wait_id),
-    .mshr_done        (mshr_done),
+    .wait_own          (wait_own),
+    .mshr_done         (mshr_done),
+    .mshr_failed       (mshr_failed),
     .sweep_busy        (sweep_busy),
     .replay_blocked    (replay_blocked_even | replay_blocked_odd),
-    .avail_first_even  (avail_first_even),
-    .avail_first_odd   (avail_first_odd),
     .avail_demand_even (avail_demand_even),
     .avail_demand_odd  (avail_demand_odd),
     .probe_valid       (probe_valid),
@@ -451,7 +451,6 @@ module ifu
     .g_first           (g_first),
     .group_advance     (group_advance),
     .pred_way          (pred_way_even),
-    .avail_first       (avail_first_even),
     .avail_demand      (avail_demand_even),
     .replay_blocked    (replay_blocked_even),
     .tlb_pfn           (tlb_even_resp_pfn),
@@ -513,7 +512,6 @@ module ifu
     .g_first           (g_first),
     .group_advance     (group_advance),
     .pred_way          (pred_way_odd),
-    .avail_first       (avail_first_odd),
     .avail_demand      (avail_demand_odd),
     .replay_blocked    (replay_blocked_odd),
     .tlb_pfn           (tlb_odd_resp_pfn),
@@ -646,8 +644,10 @@ module ifu
     .shadow_id_odd    (f2_odd_shadow_id),
     .wait_set         (wait_set),
     .wait_id          (wait_id),
+    .wait_own         (wait_own),
     .miss_counted     (miss_counted),
-    .mshr_done       (mshr_done),
+    .mshr_done        (mshr_done),
+    .mshr_failed      (mshr_failed),
     .mask_even        (mask_even),
     .mask_odd         (mask_odd),
     .mask_set         (mask_set),

@@ -15,7 +15,6 @@ module ifu_bank
   input  logic                        group_advance,
   input  logic [WAY_W-1:0]            pred_way,
 
-  output logic                        avail_first,
   output logic                        avail_demand,
   output logic                        replay_blocked,
 
@@ -90,15 +89,14 @@ module ifu_bank
   logic sel_probe;
 
   assign g_demand = g_valid && !g_probe;
-  assign first_go = g_demand && g_first && group_advance && !fill_full;
+  assign first_go = g_demand && g_first && group_advance;
   assign demand_go = g_demand && !g_first && group_advance;
   assign sel_replay = replay_valid && !fill_full && !first_go;
-  assign sel_fill = fill_full || (fill_valid && !first_go && !replay_valid);
-  assign sel_tag = tag_valid && !fill_full && !first_go && !replay_valid && !fill_valid;
-  assign sel_probe = g_valid && g_probe && !fill_full && !replay_valid && !fill_valid && !tag_valid;
+  assign sel_fill = fill_valid && !first_go && (fill_full || !replay_valid);
+  assign sel_tag = tag_valid && !first_go && !replay_valid && !fill_valid;
+  assign sel_probe = g_valid && g_probe && !replay_valid && !fill_valid && !tag_valid;
 
-  assign avail_first = !fill_full;
-  assign avail_demand = !fill_full && !replay_valid && !fill_valid && !tag_valid;
+  assign avail_demand = !replay_valid && !fill_valid && !tag_valid;
   assign replay_blocked = replay_valid && fill_full;
   assign fill_grant = sel_fill;
   assign tag_grant = sel_tag;
@@ -395,10 +393,10 @@ module ifu_bank
   assign hit_pred = ((hit & f2_pred) != '0);
   assign hit_way = first_way(hit);
   assign shadow_way = first_way(shadowed);
-  assign translated = !f2_tlb_miss && !f2_tlb_fault;
+  assign translated = !f2_tlb_miss && !f2_tlb_fault && !f2_line.fill_error;
 
   assign f2_demand = f2_line_valid;
-  assign f2_fault = f2_tlb_fault && !f2_tlb_miss;
+  assign f2_fault = (f2_tlb_fault && !f2_tlb_miss) || f2_line.fill_error;
   assign f2_good = f2_fault || (!f2_tlb_miss && hit_pred);
   assign f2_replay = translated && any_hit && !hit_pred;
   assign f2_miss = translated && !any_hit;

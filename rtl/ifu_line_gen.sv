@@ -34,12 +34,12 @@ module ifu_line_gen
 
   input  logic                  wait_set,
   input  logic [MSHR_W-1:0]     wait_id,
+  input  logic                  wait_own,
   input  logic [MSHRS-1:0]      mshr_done,
+  input  logic [MSHRS-1:0]      mshr_failed,
   input  logic                  sweep_busy,
   input  logic                  replay_blocked,
 
-  input  logic                  avail_first_even,
-  input  logic                  avail_first_odd,
   input  logic                  avail_demand_even,
   input  logic                  avail_demand_odd,
 
@@ -70,12 +70,16 @@ module ifu_line_gen
   logic          stall_q;
   logic          wait_valid;
   logic [MSHR_W-1:0] wait_mshr;
+  logic          wait_mshr_own;
+  logic          failed_pending;
+  logic          failed_now;
   logic          first_pending;
 
   // candidates from the queue
   logic [IW-1:0] fetch_index_1;
   logic          queue_cross;
   logic          queue_y_same_entry;
+  line_t         queue_first;
   line_t         queue_x;
   line_t         queue_y;
   logic          queue_x_valid;
@@ -87,7 +91,14 @@ module ifu_line_gen
 
   assign queue_cross = block_crosses(read_start_0[5:0], read_end_0);
   assign queue_y_same_entry = !fetch_second && queue_cross;
-  assign queue_x = block_line(read_start_0, read_end_0, read_taken_0, fetch_index, fetch_second);
+  assign queue_first = block_line(read_start_0, read_end_0, read_taken_0, fetch_index, fetch_second);
+
+  // the line that waited on a failed fill of its own line carries the error
+  always_comb begin
+    queue_x = queue_first;
+    queue_x.fill_error = failed_pending || failed_now;
+  end
+
   assign queue_y = queue_y_same_entry ? block_line(read_start_0, read_end_0, read_taken_0, fetch_index, 1'b1)
                                       : block_line(read_start_1, read_end_1, read_taken_1, fetch_index_1, 1'b0);
   assign queue_x_valid = (pending != '0);
@@ -102,8 +113,8 @@ module ifu_line_gen
 
   assign g_even_demand = g_even_valid && !g_even_probe;
   assign g_odd_demand = g_odd_valid && !g_odd_probe;
-  assign demand_ok_even = g_first ? avail_first_even : avail_demand_even;
-  assign demand_ok_odd = g_first ? avail_first_odd : avail_demand_odd;
+  assign demand_ok_even = g_first || avail_demand_even;
+  assign demand_ok_odd = g_first || avail_demand_odd;
   assign group_advance = (g_even_demand || g_odd_demand)
                       && (!g_even_demand || demand_ok_even)
                       && (!g_odd_demand || demand_ok_odd);
@@ -252,6 +263,7 @@ module ifu_line_gen
     pin_first_0.second = 1'b0;
     pin_first_0.last = !pin_cross_0;
     pin_first_0.taken = bp_taken[0] && !pin_cross_0;
+    pin_first_0.fill_error = 1'b0;
 
     pin_first_1.addr = bp_start_1[VA_W-1:6];
     pin_first_1.start_offset = bp_start_1[5:0];
@@ -260,6 +272,7 @@ module ifu_line_gen
     pin_first_1.second = 1'b0;
     pin_first_1.last = !pin_cross_1;
     pin_first_1.taken = bp_taken[1] && !pin_cross_1;
+    pin_first_1.fill_error = 1'b0;
 
     pin_second_even.addr = {pin_upper_next, 1'b0};
     pin_second_even.start_offset = 6'd0;
@@ -268,6 +281,7 @@ module ifu_line_gen
     pin_second_even.second = 1'b1;
     pin_second_even.last = 1'b1;
     pin_second_even.taken = bp_taken[0];
+    pin_second_even.fill_error = 1'b0;
 
     pin_second_odd = pin_second_even;
     pin_second_odd.addr = {bp_start_0[VA_W-1:7], 1'b1};
@@ -426,11 +440,19 @@ module ifu_line_gen
   assign pending_next = take_pin_pending ? pin_pending : queue_pending;
 
   logic          wait_next;
+  logic          failed_next;
   logic          first_pending_next;
 
   assign wait_next = redirect_valid ? 1'b0
                    : wait_set ? !mshr_done[wait_id]
                    : wait_valid && !mshr_done[wait_mshr];
+
+  // A line that joins a failed fill in its tag write or retire cycle is refetched
+  // at once, so the error is kept for its next issue.
+  assign failed_now = wait_valid && wait_mshr_own && mshr_done[wait_mshr] && mshr_failed[wait_mshr];
+  assign failed_next = !redirect_valid
+                    && (((failed_pending || failed_now) && !queue_issue)
+                        || (wait_set && wait_own && mshr_done[wait_id] && mshr_failed[wait_id]));
   assign first_pending_next = (redirect_valid || first_pending) && !issue;
 
   always_ff @(posedge clk) begin
@@ -441,6 +463,8 @@ module ifu_line_gen
       stall_q <= 1'b0;
       wait_valid <= 1'b0;
       wait_mshr <= '0;
+      wait_mshr_own <= 1'b0;
+      failed_pending <= 1'b0;
       first_pending <= 1'b0;
       epoch <= 1'b0;
     end else begin
@@ -451,7 +475,9 @@ module ifu_line_gen
       wait_valid <= wait_next;
       if (wait_set) begin
         wait_mshr <= wait_id;
+        wait_mshr_own <= wait_own;
       end
+      failed_pending <= failed_next;
       first_pending <= first_pending_next;
       epoch <= epoch ^ redirect_valid;
     end

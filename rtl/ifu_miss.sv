@@ -26,8 +26,10 @@ module ifu_miss
 
   output logic                        wait_set,
   output logic [MSHR_W-1:0]           wait_id,
+  output logic                        wait_own,
   output logic                        miss_counted,
   output logic [MSHRS-1:0]            mshr_done,
+  output logic [MSHRS-1:0]            mshr_failed,
 
   output logic [MSHRS-1:0]            mask_even,
   output logic [MSHRS-1:0]            mask_odd,
@@ -95,6 +97,9 @@ module ifu_miss
   logic [MSHRS-1:0][1:0]         got;
   logic [MSHRS-1:0][1:0]         written;
   logic [MSHRS-1:0]              failed;
+  logic [MSHRS-1:0][1:0]         refused;
+  logic [MSHRS-1:0]              touched;
+  logic [MSHRS-1:0]              again;
   logic [MSHRS-1:0]              cancel;
   logic [MSHRS-1:0]              retire;
   logic [MSHRS-1:0][LINE_W-1:0]  mshr_addr;
@@ -107,8 +112,8 @@ module ifu_miss
   for (genvar k = 0; k < MSHRS; k++) begin : g_fields
     assign mshr_set[k] = {mshr_va12[k], mshr_addr[k][5:1]};
     assign mshr_bank[k] = mshr_addr[k][0];
-    assign mask_even[k] = live[k] && (written[k] != 2'b00) && !mshr_bank[k];
-    assign mask_odd[k] = live[k] && (written[k] != 2'b00) && mshr_bank[k];
+    assign mask_even[k] = live[k] && touched[k] && !mshr_bank[k];
+    assign mask_odd[k] = live[k] && touched[k] && mshr_bank[k];
   end
 
   assign mask_set = mshr_set;
@@ -224,6 +229,7 @@ module ifu_miss
   always_comb begin
     wait_set = 1'b0;
     wait_id = free_id;
+    wait_own = 1'b1;
     miss_counted = 1'b0;
     allocate = 1'b0;
     allocate_bank = demand_bank;
@@ -232,6 +238,7 @@ module ifu_miss
       if (demand_shadow) begin
         wait_set = live[demand_shadow_id];
         wait_id = demand_shadow_id;
+        wait_own = 1'b0;
       end else if (demand_joined) begin
         wait_set = 1'b1;
         wait_id = first_index(match[demand_bank]);
@@ -295,6 +302,7 @@ module ifu_miss
 
   logic fill_match;
   logic fill_accept;
+  logic fill_refuse;
 
   assign fill_match = live[fill_q_id] && sent[fill_q_id] && (mshr_addr[fill_q_id] == fill_q_addr)
                    && !got[fill_q_id][fill_q_beat];
@@ -313,10 +321,16 @@ module ifu_miss
 
   assign fill_grant = {fill_odd_grant, fill_even_grant};
 
+  // The first line after a redirect takes F0 even from a full buffer. A beat that
+  // arrives for that bank in the same cycle has no room, so it is refused, and its miss
+  // register asks the L2 for the line again.
+  logic [1:0] refuse;
+
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic write_slot;
 
-    assign fill_push[b] = fill_accept && (fill_q_addr[0] == 1'(b));
+    assign refuse[b] = fill_accept && (fill_q_addr[0] == 1'(b)) && (buffer_count[b] == 2'd2) && !fill_grant[b];
+    assign fill_push[b] = fill_accept && (fill_q_addr[0] == 1'(b)) && !refuse[b];
     assign write_slot = buffer_head[b] ^ (buffer_count[b] == 2'd1);
     assign head_id[b] = buffer_id[b][buffer_head[b]];
 
@@ -361,9 +375,13 @@ module ifu_miss
       assign buffer_beat[b][s] = beat_q;
     end
 
-    // fills have no back-pressure, so a full buffer always drains this cycle
-    assert property (@(posedge clk) disable iff (!rst_n) buffer_count[b] != 2'd2 || fill_grant[b]);
+    assert property (@(posedge clk) disable iff (!rst_n) buffer_count[b] != 2'd3);
+
+    // a beat is written only into the victim way of a live miss register
+    assert property (@(posedge clk) disable iff (!rst_n) !fill_grant[b] || live[head_id[b]]);
   end
+
+  assign fill_refuse = refuse != '0;
 
   assign fill_even_valid = (buffer_count[0] != 2'd0);
   assign fill_even_full = (buffer_count[0] == 2'd2);
@@ -485,6 +503,7 @@ module ifu_miss
 
   // both banks can finish a failed fill in one cycle
   assign fill_error = {rmw_done[1] && failed[rmw_id[1]], rmw_done[0] && failed[rmw_id[0]]};
+  assign mshr_failed = failed;
 
   // a miss register is done from its tag write until it is freed
   for (genvar k = 0; k < MSHRS; k++) begin : g_done
@@ -572,6 +591,11 @@ module ifu_miss
     logic [1:0] write_beat;
 
     assign alloc = allocate && (free_id == MSHR_W'(k));
+
+    // The line is asked for again once both beats of the request are in and every beat
+    // taken has been written, so no beat of the old request is left in the fill buffer.
+    // written then counts the beats of the new request, and touched keeps the mask.
+    assign again[k] = (refused[k] != '0) && (got[k] == 2'b11) && ((written[k] | refused[k]) == 2'b11);
     assign write_beat[0] = (fill_grant[0] && head_id[0] == MSHR_W'(k) && buffer_beat[0][buffer_head[0]] == 1'b0)
                         || (fill_grant[1] && head_id[1] == MSHR_W'(k) && buffer_beat[1][buffer_head[1]] == 1'b0);
     assign write_beat[1] = (fill_grant[0] && head_id[0] == MSHR_W'(k) && buffer_beat[0][buffer_head[0]] == 1'b1)
@@ -584,7 +608,9 @@ module ifu_miss
         sent[k] <= 1'b0;
         got[k] <= '0;
         written[k] <= '0;
+        touched[k] <= 1'b0;
         failed[k] <= 1'b0;
+        refused[k] <= '0;
         cancel[k] <= 1'b0;
         retire[k] <= 1'b0;
       end else if (alloc) begin
@@ -600,8 +626,19 @@ module ifu_miss
         if (fill_accept && fill_q_id == MSHR_W'(k)) begin
           got[k][fill_q_beat] <= 1'b1;
           failed[k] <= failed[k] || fill_q_error;
+          if (fill_refuse) begin
+            refused[k][fill_q_beat] <= 1'b1;
+          end
         end
         written[k] <= written[k] | write_beat;
+        touched[k] <= touched[k] || (write_beat != '0);
+        if (again[k]) begin
+          need_request[k] <= 1'b1;
+          sent[k] <= 1'b0;
+          got[k] <= '0;
+          written[k] <= '0;
+          refused[k] <= '0;
+        end
         if (invalidate && live[k]) begin
           cancel[k] <= 1'b1;
         end

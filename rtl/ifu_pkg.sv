@@ -33,6 +33,7 @@ package ifu_pkg;
     logic              second;
     logic              last;
     logic              taken;
+    logic              fill_error;
   } line_t;
 
   function automatic logic [IW-1:0] ftq_next(input logic [IW-1:0] index);
@@ -75,6 +76,7 @@ package ifu_pkg;
     sum = {1'b0, start[5:0]} + {1'b0, end_offset};
     line.index = index;
     line.second = second;
+    line.fill_error = 1'b0;
     if (second) begin
       line.addr = line_next(start[VA_W-1:6]);
       line.start_offset = 6'd0;

@@ -142,6 +142,18 @@ package ifu_ref_model;
     return line;
   endfunction
 
+  // blocks that may come with a redirect: two while bp_ready is high, otherwise no more
+  // than the redirect discards, so that redirects in a row cannot overfill the queue
+  function automatic int redirect_room(bit ready, int count, int offset);
+    return ready ? 2 : count - offset;
+  endfunction
+
+  // A line may leave with its fault bit set when its page faults, or when a fill of its own
+  // physical line came back with an error while the line waited on it. Its data is then undefined.
+  function automatic bit fault_allowed(bit page_fault, int failed_fills);
+    return page_fault || failed_fills > 0;
+  endfunction
+
   function automatic logic [VA_W-1:0] page_line_va(logic [PAGE_W-1:0] vpn, int line, int offset);
     return {vpn, 6'(line), 6'(offset)};
   endfunction

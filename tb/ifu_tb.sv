@@ -196,7 +196,7 @@ module ifu_tb;
 
   // code pages 0-7, aliases 8 and 9 (frames of 1 and 0, other set half), ITLB-miss page 10, fault page 11,
   // conflict pages 0x100-0x107 (same sets as 0-7), cold pool 0x200-0x23f, same-set lines 0x240-0x27f
-  // and 0x280-0x2bf, workload loop 0x300-0x301
+  // and 0x280-0x2bf, workload loop 0x300-0x301, fill streams 0x400-0x43f
   function automatic void setup_pages();
     for (int k = 0; k < 8; k++) begin
       add_page(page(k), frame_for(k), 1'b0, 0);
@@ -228,6 +228,9 @@ module ifu_tb;
     end
     add_page(page(16'h300), frame_for(16'h300), 1'b0, 0);
     add_page(page(16'h301), frame_for(16'h301), 1'b0, 0);
+    for (int k = 0; k < 64; k++) begin
+      add_page(page(16'h400 + k), frame_for(16'h400 + k), 1'b0, 0);
+    end
   endfunction
 
   function automatic logic [LINE_W-1:0] physical_line(logic [LINE_W-1:0] vline);
@@ -397,6 +400,10 @@ module ifu_tb;
   beat_t       beats [$];
   raw_beat_t   raw_beats [$];
   int          error_used [logic [LINE_W-1:0]];
+  int          fill_faults [logic [LINE_W-1:0]];
+  int          error_faults = 0;
+  bit          error_line_on = 1'b0;
+  logic [LINE_W-1:0] error_line = '0;
   int          last_fill_cycle = 0;
   int          prefetch_off_cycle = 0;
   int          l2_duplicate_rate = 0;
@@ -628,12 +635,27 @@ module ifu_tb;
   function automatic void check_line_content(string slot, logic [LINE_W-1:0] addr, logic fault,
                                              logic [LINE_BITS-1:0] data, string kind);
     logic [PAGE_W-1:0] vpn;
+    logic [LINE_W-1:0] pline;
+    int failed_fills;
     vpn = addr[LINE_W-1:6];
     if (!pages.exists(vpn)) begin
       fail($sformatf("%s %s line %h is in no mapped page", kind, slot, addr));
     end
-    if (fault !== pages[vpn].fault) begin
-      fail($sformatf("%s %s line %h: fault %b, expected %b", kind, slot, addr, fault, pages[vpn].fault));
+    pline = physical_line(addr);
+    failed_fills = fill_faults.exists(pline) ? fill_faults[pline] : 0;
+    if (fault !== 1'b0 && fault !== 1'b1) begin
+      fail($sformatf("%s %s line %h: fault %b", kind, slot, addr, fault));
+    end
+    if (fault && !fault_allowed(pages[vpn].fault, failed_fills)) begin
+      fail($sformatf("%s %s line %h: fault set, but its page does not fault and no fill of PA line %h failed",
+                     kind, slot, addr, pline));
+    end
+    if (!fault && pages[vpn].fault) begin
+      fail($sformatf("%s %s line %h: fault clear on a page that faults", kind, slot, addr));
+    end
+    if (fault && !pages[vpn].fault) begin
+      fill_faults[pline]--;
+      error_faults++;
     end
     if (!fault && data !== memory_line(physical_line(addr))) begin
       fail($sformatf("%s %s line %h: data differs from memory at PA line %h", kind, slot, addr, physical_line(addr)));
@@ -997,11 +1019,11 @@ module ifu_tb;
     if (schedule.size() > 0 && schedule[0].redirect && schedule[0].not_before <= cycle) begin
       item = schedule.pop_front();
       offset = redirect_offset(item.mode, item.index);
-      if (bp_ready !== 1'b1) begin
-        room = count - offset;
-      end
+      room = redirect_room(bp_ready === 1'b1, count, offset);
+      // without room the predictor keeps the block until bp_ready rises
       if (item.has_block && room < 1) begin
-        fail("bench error: a redirect with an enqueue discards nothing while bp_ready is low");
+        schedule.push_front('{blk: item.blk, has_block: 1'b1, redirect: 1'b0, mode: TO_RANDOM, index: 0, not_before: 0});
+        item.has_block = 1'b0;
       end
       redirecting = 1'b1;
       model_redirect(offset);
@@ -1012,9 +1034,7 @@ module ifu_tb;
     end else if (generator_on && auto_redirect_rate > 0 && cycle - last_redirect_cycle >= redirect_gap
                  && chance(auto_redirect_rate)) begin
       offset = redirect_offset(TO_RANDOM, 0);
-      if (bp_ready !== 1'b1) begin
-        room = count - offset;
-      end
+      room = redirect_room(bp_ready === 1'b1, count, offset);
       redirecting = 1'b1;
       model_redirect(offset);
       schedule.delete();
@@ -1135,6 +1155,9 @@ module ifu_tb;
       misses[id].error = 2'(1 + below(3));
       error_used[addr] = 1;
     end
+    if (error_line_on && addr == error_line) begin
+      misses[id].error = 2'b01;
+    end
     if (prefetch) begin
       counts.prefetches++;
     end else begin
@@ -1176,6 +1199,7 @@ module ifu_tb;
       if (misses[id].error != 2'b00) begin
         counts.fill_errors++;
         sticky_fill_error = 1'b1;
+        fill_faults[misses[id].addr] = fill_faults.exists(misses[id].addr) ? fill_faults[misses[id].addr] + 1 : 1;
       end
     end
   endfunction
@@ -1920,8 +1944,8 @@ module ifu_tb;
     drain("end of run");
     check_counters("end of run");
     if (!failed) begin
-      $display("run %s seed %0d: %0d cycles, %0d blocks, %0d lines, %0d stale, %0d requests, %0d redirects, %0d stall windows",
-               test_name, seed, cycle, blocks_enqueued, lines_total, stale_lines, requests_total,
+      $display("run %s seed %0d: %0d cycles, %0d blocks, %0d lines, %0d stale, %0d with a failed fill, %0d requests, %0d redirects, %0d stall windows",
+               test_name, seed, cycle, blocks_enqueued, lines_total, stale_lines, error_faults, requests_total,
                redirects_total, windows_checked);
       passed = 1'b1;
       $display("BENCH PASS");
@@ -3000,6 +3024,7 @@ module ifu_tb;
   task automatic case_l2_2();
     logic [VA_W-1:0] line_a;
     int id;
+    int faults_before;
     int unsigned errors_before;
     line_a = cold_line(0);
     hold_new_fills = 1'b1;
@@ -3020,12 +3045,18 @@ module ifu_tb;
     end
     tick(22);
     release_beats(id, cycle + 100000, cycle + 1);
+    faults_before = error_faults;
     drain("L2-2");
-    if (counts.fill_errors != errors_before + 1 || request_count(line_a) != 2) begin
-      fail($sformatf("L2-2: %0d fill errors and %0d requests of the line", counts.fill_errors - errors_before,
-                     request_count(line_a)));
+    if (counts.fill_errors != errors_before + 1 || request_count(line_a) != 1 || error_faults != faults_before + 1) begin
+      fail($sformatf("L2-2: %0d fill errors, %0d requests of the line and %0d lines with fault set",
+                     counts.fill_errors - errors_before, request_count(line_a), error_faults - faults_before));
     end
     check_counters("L2-2");
+    fill_faults.delete(physical_line(line_a[VA_W-1:6]));
+    fetch_lines('{line_a}, "L2-2 again");
+    if (request_count(line_a) != 2) begin
+      fail("L2-2: the line was installed by the fill with an error");
+    end
     print_case("L2-2");
   endtask
 
@@ -3051,6 +3082,38 @@ module ifu_tb;
       fail($sformatf("L2-3: line %h filled across the invalidate was not requested again", line_a));
     end
     print_case("L2-3");
+  endtask
+
+  // L2-4: refused beats, on every miss register; the line is requested again once both beats of the
+  // first request are in and the beat taken is written
+  task automatic case_l2_4();
+    int again;
+    int total;
+    int trial;
+    int unsigned dropped_before;
+    axi_write(REG_CTRL, CTRL_RESET);
+    dropped_before = counts.dropped;
+    total = 0;
+    trial = 0;
+    for (int high = 0; high < 2; high++) begin
+      for (int lead = 0; lead < 4; lead++) begin
+        for (int gap = 2; gap <= 3; gap++) begin
+          for (int split = 1; split <= 2; split++) begin
+            fill_stream(trial, 1, lead, gap, split, high[0], again);
+            total += again;
+            trial++;
+          end
+        end
+      end
+    end
+    if (total == 0) begin
+      fail("L2-4: no line of the streams was requested again, so no beat was refused");
+    end
+    if (counts.dropped != dropped_before) begin
+      fail("bench error: L2-4 sent a beat that matches no request");
+    end
+    check_counters("L2-4");
+    print_case("L2-4");
   endtask
 
   // P-1: lines of a full set while a fill that evicts one of them is open
@@ -3622,8 +3685,418 @@ module ifu_tb;
     print_case("SHADOW");
   endtask
 
+  // R15: reads of a full set around the tag write of the fill that evicts one of its lines. The
+  // evicted line must miss, and the incoming line must not be requested a second time.
+  task automatic case_r15();
+    logic [VA_W-1:0] held [$];
+    logic [VA_W-1:0] incoming;
+    logic [VA_W-1:0] target;
+    int id;
+    int second;
+    int requests_before;
+    axi_write(REG_CTRL, 32'h0000_0082);
+    for (int bank = 0; bank < 2; bank++) begin
+      held.delete();
+      for (int k = 0; k < WAYS; k++) begin
+        held.push_back(set_line(k, 12 + bank));
+      end
+      incoming = set_line(WAYS, 12 + bank);
+      for (int delay = 0; delay < 7; delay++) begin
+        for (int pick = 0; pick <= WAYS; pick++) begin
+          target = (pick < WAYS) ? held[pick] : incoming;
+          invalidate_cache("R15 set");
+          fetch_lines(held, "R15 set");
+          requests_before = request_count(incoming);
+          hold_new_fills = 1'b1;
+          push_block(incoming, 63);
+          wait_request(incoming, id, "R15");
+          hold_new_fills = 1'b0;
+          second = cycle + 4;
+          release_beats(id, second - 1, second);
+          push_redirect(make_block(target, 63, 1'b0), 1'b1, TO_TAIL, 0, second + delay);
+          drain("R15");
+          if (request_count(incoming) != requests_before + 1) begin
+            fail($sformatf("R15: line %h requested %0d times for one miss, with a read of %h %0d cycles after the second beat",
+                           incoming, request_count(incoming) - requests_before, target, delay));
+          end
+        end
+      end
+    end
+    axi_write(REG_CTRL, CTRL_RESET);
+    print_case("R15");
+  endtask
+
+  // lines of one fill stream, one per set group of the even bank
+  function automatic logic [VA_W-1:0] stream_line(int trial, int k);
+    return line_va(page(16'h400 + 2 * trial), 16 * k);
+  endfunction
+
+  // Eight fill beats of the even bank in eight cycles, while a replay (kind 0) or the first line of a
+  // redirect (kind 1) takes the bank's F0 in cycle lead of the stream, and the first line of a second
+  // redirect gap cycles later. With split set, a second request is answered with beat split - 1 at
+  // once and the other beat 30 cycles later. With parked_odd set, four odd lines miss first and hold the
+  // lower miss registers. Returns how many lines of the stream were requested again.
+  task automatic fill_stream(int trial, int kind, int lead, int gap, int split, bit parked_odd, output int again);
+    logic [VA_W-1:0] target;
+    logic [VA_W-1:0] other;
+    logic [VA_W-1:0] replayed;
+    logic [VA_W-1:0] rival;
+    logic [VA_W-1:0] parked [$];
+    int ids [$];
+    int earlier [$];
+    int start;
+    int second;
+    int stop;
+    target = line_va(page(3), 2);
+    other = line_va(page(3), 4);
+    replayed = way_line(0, 1, 6);
+    rival = way_line(1, 1, 6);
+
+    // the rival is fetched last, so the replayed line hits a way that is not predicted
+    fetch_lines('{target, other, replayed, rival}, "stream warm");
+    hold_new_fills = 1'b1;
+    if (parked_odd) begin
+      for (int k = 0; k < 4; k++) begin
+        push_block(stream_line(trial, k) + 64, 63);
+      end
+      stop = cycle + 400;
+      while (live_requests() < 4) begin
+        tick(1);
+        if (cycle > stop) begin
+          fail("stream: the four odd misses were never live together");
+        end
+      end
+    end
+    for (int k = 0; k < MSHRS; k++) begin
+      earlier.push_back(misses[k].live);
+    end
+    for (int k = 0; k < 4; k++) begin
+      parked.push_back(stream_line(trial, k));
+      push_block(parked[k], 63);
+    end
+    stop = cycle + 400;
+    while (live_requests() < 4 + 4 * int'(parked_odd)) begin
+      tick(1);
+      if (cycle > stop) begin
+        fail("stream: the four misses were never live together");
+      end
+    end
+    hold_new_fills = (split != 0) || parked_odd;
+    for (int k = 0; k < MSHRS; k++) begin
+      if (misses[k].held && !earlier[k]) begin
+        ids.push_back(k);
+      end
+    end
+    earlier.delete();
+    start = cycle + 6;
+    foreach (ids[k]) begin
+      release_beats(ids[k], start + 2 * k, start + 2 * k + 1);
+    end
+    push_redirect(make_block((kind == 0) ? replayed : other, 63, 1'b0), 1'b1, TO_TAIL, 0, start + lead);
+    second = start + lead + gap;
+    push_redirect(make_block(target, 63, 1'b0), 1'b1, TO_TAIL, 0, second);
+    while (last_redirect_cycle < second) begin
+      tick(1);
+    end
+    latency_last = -1;
+    while (latency_last < 0) begin
+      tick(1);
+      if (cycle > second + 200) begin
+        fail("stream: the first line after the second redirect never arrived");
+      end
+    end
+    if (latency_last > 4) begin
+      fail($sformatf("stream: %s in cycle %0d of the stream, redirect in cycle %0d: first line in cycle %0d",
+                     (kind == 0) ? "replay" : "first line", lead, lead + gap, latency_last));
+    end
+    if (split != 0 || parked_odd) begin
+      while (cycle < start + 40) begin
+        tick(1);
+      end
+      for (int k = 0; k < MSHRS; k++) begin
+        if (misses[k].held) begin
+          release_beats(k, cycle + 1 + ((split == 2) ? 30 : 0), cycle + 1 + ((split == 1) ? 30 : 0));
+        end
+      end
+      hold_new_fills = 1'b0;
+    end
+    drain("stream");
+
+    // every line of the stream is installed, a refused beat included
+    again = 0;
+    foreach (parked[k]) begin
+      again += request_count(parked[k]) - 1;
+      earlier.push_back(request_count(parked[k]));
+    end
+    fetch_lines(parked, "stream held");
+    foreach (parked[k]) begin
+      if (request_count(parked[k]) != earlier[k]) begin
+        fail($sformatf("stream: line %h was not installed", parked[k]));
+      end
+    end
+  endtask
+
+  // R16: the first line after a redirect in cycle 4 under a stream of fill beats
+  task automatic case_r16();
+    int again;
+    int total;
+    int trial;
+    axi_write(REG_CTRL, CTRL_RESET);
+    trial = 0;
+    total = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int lead = 0; lead < 4; lead++) begin
+        for (int gap = 2; gap <= 5; gap++) begin
+          fill_stream(trial, kind, lead, gap, 0, 1'b0, again);
+          total += again;
+          trial++;
+        end
+      end
+    end
+    $display("R16: %0d lines of the streams requested again", total);
+    check_counters("R16");
+    print_case("R16");
+  endtask
+
+  // R17: redirects while nothing commits and bp_ready is low
+  task automatic case_r17();
+    logic [VA_W-1:0] lines [4];
+    int stop;
+    for (int k = 0; k < 4; k++) begin
+      lines[k] = line_va(page(2), 28 + k);
+    end
+    fetch_lines('{lines[0], lines[1], lines[2], lines[3]}, "R17 warm");
+    for (int pass = 0; pass < 2; pass++) begin
+      commit_rate = 0;
+      enqueue_pair_rate = 0;
+      stop = cycle + 2000;
+      while (count < DEPTH - 4 || schedule.size() > 0) begin
+        if (schedule.size() == 0 && count < DEPTH - 4) begin
+          push_block(lines[count % 4], 63);
+        end
+        tick(1);
+        if (cycle > stop) begin
+          fail("bench error: R17 FTQ does not fill");
+        end
+      end
+      tick(2);
+      if (bp_ready !== 1'b1) begin
+        fail("R17: bp_ready low with four entries free");
+      end
+
+      // two blocks leave two entries free, and the newest one's branch redirects at once
+      enqueue_pair_rate = 1000;
+      push_block(lines[0], 63);
+      push_block(lines[1], 63);
+      push_redirect(make_block(lines[2], 63, 1'b0), 1'b1, TO_TAIL, 0, 0);
+      push_block(lines[3], 63);
+      tick(12);
+      if (count != DEPTH - 2 || schedule.size() != 2) begin
+        fail($sformatf("R17: %0d entries and %0d blocks waiting after the redirect to the tail", count, schedule.size()));
+      end
+
+      // redirects in a row, each bringing as many blocks as it discards
+      schedule.delete();
+      push_redirect(make_block(lines[2], 63, 1'b0), 1'b1, TO_LAST, 0, 0);
+      push_redirect(make_block(lines[3], 63, 1'b0), 1'b1, TO_LAST, 0, 0);
+      push_redirect(make_block(lines[0], 63, 1'b0), 1'b1, TO_INDEX, (tail + DEPTH - 2) % DEPTH, 0);
+      push_block(lines[1], 63);
+      push_redirect(make_block(lines[2], 63, 1'b0), 1'b1, TO_INDEX, (tail + DEPTH - 2) % DEPTH, 0);
+      push_block(lines[3], 63);
+      stop = cycle + 100;
+      while (schedule.size() > 0) begin
+        tick(1);
+        if (cycle > stop) begin
+          fail("bench error: R17 redirects not taken");
+        end
+      end
+      tick(8);
+      if (count != DEPTH - 2) begin
+        fail($sformatf("R17: %0d entries after the redirects, expected %0d", count, DEPTH - 2));
+      end
+
+      // commits resume and the held blocks go in once bp_ready rises
+      push_block(lines[0], 63);
+      push_block(lines[1], 63);
+      commit_rate = 1000;
+      drain("R17");
+    end
+    enqueue_pair_rate = 1000;
+    print_case("R17");
+  endtask
+
+  // R18: fills that come back with an error
+  task automatic case_r18();
+    logic [VA_W-1:0] line_a;
+    logic [VA_W-1:0] parked;
+    logic [VA_W-1:0] held [$];
+    logic [VA_W-1:0] incoming;
+    logic [LINE_W-1:0] pline;
+    int id;
+    int parked_id;
+    int faults_before;
+    axi_write(REG_CTRL, 32'h0000_0082);
+
+    // (a) every fill of a demand line fails: the line leaves once, with fault set, and is not installed
+    for (int bank = 0; bank < 2; bank++) begin
+      line_a = cold_line(bank);
+      pline = physical_line(line_a[VA_W-1:6]);
+      error_line = pline;
+      error_line_on = 1'b1;
+      faults_before = error_faults;
+      push_block(line_a, 63);
+      drain("R18 failed fill");
+      if (error_faults != faults_before + 1 || request_count(line_a) != 1) begin
+        fail($sformatf("R18: line %h left %0d times with fault set after %0d requests, expected once after one",
+                       line_a, error_faults - faults_before, request_count(line_a)));
+      end
+      check_counters("R18 failed fill");
+      error_line_on = 1'b0;
+      fill_faults.delete(pline);
+      fetch_lines('{line_a}, "R18 after the failed fill");
+      if (request_count(line_a) != 2) begin
+        fail($sformatf("R18: line %h was installed by its failed fill", line_a));
+      end
+    end
+
+    // (b) the fill fails while decode_stall holds line generation, so the line issues later
+    for (int bank = 0; bank < 2; bank++) begin
+      line_a = cold_line(bank);
+      pline = physical_line(line_a[VA_W-1:6]);
+      error_line = pline;
+      error_line_on = 1'b1;
+      faults_before = error_faults;
+      hold_new_fills = 1'b1;
+      push_block(line_a, 63);
+      wait_request(line_a, id, "R18 stalled");
+      hold_new_fills = 1'b0;
+      tick(6);
+      stall_force = 1;
+      release_beats(id, cycle + 2, cycle + 3);
+      tick(30);
+      stall_force = -1;
+      drain("R18 stalled");
+      if (error_faults != faults_before + 1 || request_count(line_a) != 1) begin
+        fail($sformatf("R18: line %h left %0d times with fault set after %0d requests, behind decode_stall",
+                       line_a, error_faults - faults_before, request_count(line_a)));
+      end
+      error_line_on = 1'b0;
+      fill_faults.delete(pline);
+    end
+
+    // (c) a prefetch fill of the line fails, before or while its demand line waits on it
+    axi_write(REG_CTRL, CTRL_RESET);
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int late = 0; late < 2; late++) begin
+        parked = cold_line(bank);
+        line_a = cold_line(bank);
+        pline = physical_line(line_a[VA_W-1:6]);
+        error_line = pline;
+        error_line_on = 1'b1;
+        faults_before = error_faults;
+        hold_new_fills = 1'b1;
+        push_block(parked, 63);
+        push_block(line_a, 63);
+        wait_request(parked, parked_id, "R18 parked miss");
+        wait_request(line_a, id, "R18 prefetch");
+        hold_new_fills = 1'b0;
+        if (late == 0) begin
+          release_beats(id, cycle + 2, cycle + 3);
+          tick(8);
+          release_beats(parked_id, cycle + 1, cycle + 2);
+        end else begin
+          release_beats(parked_id, cycle + 2, cycle + 3);
+          tick(20);
+          release_beats(id, cycle + 1, cycle + 2);
+        end
+        drain("R18 failed prefetch");
+        if (error_faults != faults_before + 1) begin
+          fail($sformatf("R18: line %h left %0d times with fault set after a failed prefetch, expected once",
+                         line_a, error_faults - faults_before));
+        end
+        error_line_on = 1'b0;
+        fill_faults.delete(pline);
+        fetch_lines('{line_a}, "R18 after the failed prefetch");
+      end
+    end
+
+    // (d) the failed fill evicts a line that a demand line reads while the fill is open; that line
+    // waits on the fill, then misses and leaves with its own data
+    axi_write(REG_CTRL, 32'h0000_0082);
+    for (int bank = 0; bank < 2; bank++) begin
+      held.delete();
+      for (int k = 0; k < WAYS; k++) begin
+        held.push_back(set_line(k, 14 + bank));
+      end
+      incoming = set_line(WAYS, 14 + bank);
+      invalidate_cache("R18 set");
+      fetch_lines(held, "R18 set");
+      pline = physical_line(incoming[VA_W-1:6]);
+      error_line = pline;
+      error_line_on = 1'b1;
+      faults_before = error_faults;
+      hold_new_fills = 1'b1;
+      push_block(incoming, 63);
+      wait_request(incoming, id, "R18 evicting fill");
+      hold_new_fills = 1'b0;
+      release_beats(id, cycle + 1, cycle + 24);
+      tick(8);
+      push_redirect(make_block(held[0], 63, 1'b0), 1'b1, TO_TAIL, 0, 0);
+      for (int k = 1; k < WAYS; k++) begin
+        push_block(held[k], 63);
+      end
+      drain("R18 evicted line");
+      if (error_faults != faults_before) begin
+        fail("R18: a line evicted by a failed fill left with fault set");
+      end
+      error_line_on = 1'b0;
+      fill_faults.delete(pline);
+      held.push_back(incoming);
+      fetch_lines(held, "R18 set after");
+    end
+    axi_write(REG_CTRL, CTRL_RESET);
+    check_counters("R18");
+    print_case("R18");
+  endtask
+
+  // R19: an older line whose bank writes a fill beat and a younger line of the other bank, in one group
+  task automatic case_r19();
+    logic [VA_W-1:0] warm [4];
+    logic [VA_W-1:0] older;
+    logic [VA_W-1:0] younger;
+    logic [VA_W-1:0] parked;
+    int id;
+    int when;
+    axi_write(REG_CTRL, 32'h0000_0082);
+    for (int k = 0; k < 4; k++) begin
+      warm[k] = line_va(page(4), 44 + k);
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int cold = 0; cold < 2; cold++) begin
+        for (int offset = -4; offset <= 2; offset++) begin
+          fetch_lines('{warm[0], warm[1], warm[2], warm[3]}, "R19 warm");
+          older = cold ? cold_line(bank) : warm[bank];
+          younger = warm[1 - bank];
+          parked = cold_line_away(bank, older);
+          hold_new_fills = 1'b1;
+          push_block(parked, 63);
+          wait_request(parked, id, "R19 parked miss");
+          hold_new_fills = 1'b0;
+          when = cycle + 6;
+          push_redirect(make_block(warm[2 + bank], 63, 1'b0), 1'b1, TO_TAIL, 0, when - 2);
+          push_item(make_block(older, 63, 1'b0), 1'b1, 1'b0, TO_RANDOM, 0, when);
+          push_item(make_block(younger, 63, 1'b0), 1'b1, 1'b0, TO_RANDOM, 0, when);
+          release_beats(id, when + offset, when + offset + 1);
+          drain("R19");
+        end
+      end
+    end
+    axi_write(REG_CTRL, CTRL_RESET);
+    print_case("R19");
+  endtask
+
   task automatic run_review();
-    cycle_limit = 40000;
+    cycle_limit = 150000;
     commit_rate = 1000;
     commit_pair_rate = 1000;
     enqueue_pair_rate = 1000;
@@ -3641,6 +4114,11 @@ module ifu_tb;
     if (only_case == "" || only_case == "R7") case_r7();
     if (only_case == "" || only_case == "R8") case_r8();
     if (only_case == "" || only_case == "R9") case_r9();
+    if (only_case == "" || only_case == "R15") case_r15();
+    if (only_case == "" || only_case == "R16") case_r16();
+    if (only_case == "" || only_case == "R17") case_r17();
+    if (only_case == "" || only_case == "R18") case_r18();
+    if (only_case == "" || only_case == "R19") case_r19();
     if (only_case == "" || only_case == "PREDICTOR") case_predictor();
   endtask
 
@@ -3657,6 +4135,7 @@ module ifu_tb;
     if (only_case == "" || only_case == "L2-1") case_l2_1();
     if (only_case == "" || only_case == "L2-2") case_l2_2();
     if (only_case == "" || only_case == "L2-3") case_l2_3();
+    if (only_case == "" || only_case == "L2-4") case_l2_4();
     if (only_case == "" || only_case == "P-1") case_p1();
     if (only_case == "" || only_case == "P-2") case_p2();
     if (only_case == "" || only_case == "P-3") case_p3();
