@@ -16,11 +16,10 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# M2 to M7 only
+# M2 to M7 only, as read_stage sets the routing layers
 # ASAP7 has no antenna rules, so the check after routing reports nothing to
 # repair.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -droute_end_iter 64 -output_drc $build/5_2_route_drc.rpt -verbose 1
+detailed_route -droute_end_iter 64 -output_drc $build/5_2_route_drc.rpt -verbose 1
 check_antennas
 global_connect
 
