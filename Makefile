@@ -72,7 +72,8 @@ $(eval $(call stage,4_1_cts,cts,$(FLOW)/3_3_place.odb))
 $(eval $(call stage,4_2_shift_hold,shift_hold,$(FLOW)/4_1_cts.odb flow/constraints/ifu_shift.sdc))
 $(eval $(call stage,5_1_global_route,global_route,$(FLOW)/4_2_shift_hold.odb))
 $(eval $(call stage,5_2_detail_route,detail_route,$(FLOW)/5_1_global_route.odb))
-$(eval $(call stage,6_final,final,$(FLOW)/5_2_detail_route.odb))
+$(FLOW)/5_2_detail_route.def: $(FLOW)/5_2_detail_route.odb ;
+$(eval $(call stage,6_final,final,$(FLOW)/5_2_detail_route.odb $(FLOW)/5_2_detail_route.def))
 
 # GDS on the seven-layer map, from the final DEF and the kit's cell GDS
 $(eval $(call stamp,gds,scripts/stream_gds.py $(FLOW)/6_final.odb))

@@ -1,8 +1,20 @@
 source [file join [file dirname [info script]] common.tcl]
+
+# the routed design from its DEF, on the platform's LEF alone
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram7_64x256.lef
+read_def $build/5_2_detail_route.def
 set ::clock_tree_built 1
-read_stage 5_2_detail_route
+read_sdc $sdc_func
+source $platform/setRC.tcl
 
 # supplies of every cell, fill and taps included
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 
