@@ -363,6 +363,7 @@ module ifu_tb;
   int  l2_error_rate = 0;
   int  l2_stale_rate = 0;
   bit  hold_new_fills = 1'b0;
+  bit  hold_dropped_beats = 1'b0;
 
   // decode stall window
   int  stall_left = 0;
@@ -1265,7 +1266,9 @@ module ifu_tb;
           raw.data = ~memory_beat(misses[k].addr, first_beat_number[k]);
           raw.error = 1'b0;
           raw.repeated = 1'b1;
-          send_raw(raw, 1'b1);
+          if (!hold_dropped_beats) begin
+            send_raw(raw, 1'b1);
+          end
           return;
         end
       end
@@ -1277,7 +1280,9 @@ module ifu_tb;
       raw.data = rand256();
       raw.error = 1'b0;
       raw.repeated = 1'b0;
-      send_raw(raw, beats_counted);
+      if (!hold_dropped_beats) begin
+        send_raw(raw, beats_counted);
+      end
     end
   endfunction
 
@@ -1800,9 +1805,13 @@ module ifu_tb;
   endtask
 
   // exact counters at a quiet point
+  // Stray and duplicate beats are held back until the reads are done, so that DROPPED and
+  // STATUS[3] cannot move between the bench's count and the read. LINES and REDIRECTS are read
+  // first, which gives a beat sent just before the hold time to reach DROPPED.
   task automatic check_counters(string where);
     logic [31:0] value;
     logic [31:0] parity;
+    hold_dropped_beats = 1'b1;
     expect_register(REG_LINES, counts.lines, {where, ": LINES"});
     expect_register(REG_REDIRECTS, counts.redirects, {where, ": REDIRECTS"});
     expect_register(REG_DROPPED, counts.dropped, {where, ": DROPPED"});
@@ -1823,6 +1832,7 @@ module ifu_tb;
     if (clears_since_reset == 0 && value[1] !== (parity != 0)) begin
       fail($sformatf("%s: STATUS parity bit %b with PARITY %0d", where, value[1], parity));
     end
+    hold_dropped_beats = 1'b0;
   endtask
 
   // a counter read during traffic lies between the bench's counts around the read
