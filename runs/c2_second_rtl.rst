@@ -1,0 +1,33 @@
+C2: the RTL of the second review through the clock tree
+=======================================================
+
+C2 is the flow of commit cd5ad5e (the RTL with the fixes of R16 and R18) with the clock tree stage of commit 0cc6d46, in a build of its own, started while R1 was routing.
+It stopped in the clock tree stage.
+
+Synthesis gave 55,887 cells (21,064 um2 with the macros), 71 more than S3, and placement P3 met setup with the same outline:
+
+.. code-block:: text
+
+   Design area 22219 um^2 45% utilization.
+   Sequential cell                        9508    3465.72
+   Total                                 59954   22219.18
+   worst slack max 0.14
+   worst slack min -12.86
+
+The tree matched C1: 85 gates sized up, `axi_clk` brought to 420.7 ps against 424.6 ps for `clk` at SS (252.4 and 248.6 ps at FF) by eight buffers.
+Setup repair after the tree closed 71 endpoints from -101 ps, all enables of clock gates.
+Hold repair then stopped at its limit of 10% of the instances with the macro inputs still short:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 6983 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -129.476 | -117636.164 | u_bank_odd.u_data_1.u_macro/wd_in[62]
+    final |       0 |    6261 |            0 |    +3.7% |  -48.648 |  -23818.229 | u_bank_odd.u_data_1.u_macro/wd_in[40]
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+C1 needed 6,073 buffers on the RTL before the fixes, just under the limit, so the limit and not the RTL change decided the outcome.
+The cause is the same in both: each data macro's clock buffer hangs on the input of a leaf buffer whose registers sit late in the tree, while the fill buffer registers that drive `wd_in` over 1 to 20 um sit early, so every one of the 1,024 data inputs needs 100 ps or more of delay.
+
+Next run: hang each macro's clock buffer one level higher in the tree, which moves the macro clock about one buffer delay earlier, and judge the setup of the macro address paths (the way-replay loop ends there) against the hold buffers saved, before any change of the limit.
+Not run past this stage: global and detailed routing and sign-off of this RTL.
