@@ -85,8 +85,8 @@ R15 to R19 come from a second reading of the plan after the RTL was written. Eac
    * - R14
      - Found by a random seed scan outside the bench (seeds 57 and 243). Line A sits in way 2 with a parity error, and way 0 is invalid. A misses, is refilled into way 0, and the parity check is then turned off, so ways 0 and 2 both hit and the RTL's one-way assertion fires. The data of both ways is A's, so no wrong line leaves
      - Low
-     - Open. The refill should prefer the invalid way whose tag equals the frame, so that it overwrites the damaged copy
-     - None yet; the bench's random seeds do not reach it
+     - When a fill installs its line, the tag write also clears any other way of the set with the same tag, which removes the damaged copy. The way-replay loop is not touched
+     - CASE R14
    * - R15
      - Way 2 holds line X and is the victim of Y's fill. The tag row is read two cycles before its write, and a demand read of X in the free cycle between them gets X's tag with Y's data and reaches F2 in the cycle after the write, when the plan no longer counts the way as invalid. A read of Y in that cycle misses after Y's miss register is freed, and Y is requested again
      - High
@@ -146,6 +146,9 @@ R15 to R19 come from a second reading of the plan after the RTL was written. Eac
    * - R9
      - The odd bank compares against the even bank's frame
      - Cycle 88: request for a line that no block reaches
+   * - R14
+     - An install leaves other ways of the set with the same tag (the RTL before the fix)
+     - At 8,436 ns the RTL's assertion that at most one way hits fires in the even bank, on the first read of A with the check off
    * - R15
      - The victim mask ends at the tag write, and a miss register cannot be joined in its last cycle
      - At 5,852 ns the RTL's assertion that at most one way hits fires, because the incoming line was filled into a second way

@@ -528,6 +528,8 @@ Lines issued before the command may still hit the old contents. Lines issued aft
 
 A tag parity error makes the way that shows it count as invalid for that read, so the line misses and is filled again.
 With `CTRL[1]` clear the parity bit is ignored.
+When a fill installs its line, its tag write also clears any other way of the set that holds the same tag.
+This removes the copy with the parity error, which would otherwise hit beside the new copy once `CTRL[1]` is cleared.
 
 Latency and throughput
 ----------------------

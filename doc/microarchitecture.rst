@@ -145,7 +145,7 @@ A miss register holds the physical line address, VA[12] (which with PA[11:7] giv
    * - Fill
      - Beats are taken when id and line address both match a live register whose request the L2 has taken and which has not yet taken that beat number. Any other beat is dropped and counted. Beats that arrive during the reset sweep are dropped without a count. A beat taken while its bank's buffer is full and the first group holds F0 is refused. Once both beats are in and every other beat taken has been written, a register with a refused beat returns to Request
    * - Tag write
-     - Both beats of the last request written; the bank's read-modify-write reads the tag row, waits one cycle, then writes the victim slot with the tag and valid set, or with valid clear after a fill error or an invalidate
+     - Both beats of the last request written; the bank's read-modify-write reads the tag row, waits one cycle, then writes the victim slot with the tag and valid set, or with valid clear after a fill error or an invalidate. A fill's write also clears any other slot of the row that holds the same tag (R14)
    * - Retire
      - One cycle after the tag write, then free
 

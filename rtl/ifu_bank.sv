@@ -442,7 +442,10 @@ module ifu_bank
   end
 
   // tag row writes: a sweep step clears the row, a read-modify-write
-  // replaces one slot of the row that its read left in f2_row
+  // replaces one slot of the row that its read left in f2_row, and an install
+  // also clears any other slot with the same tag, because a refill after a
+  // parity error leaves the damaged copy there and both would hit once the
+  // check is turned off
   logic [SLOT_BITS-1:0] new_slot;
   logic [SLOT_BITS-1:0] empty_slot;
 
@@ -455,6 +458,8 @@ module ifu_bank
         tag_write_data[w*SLOT_BITS +: SLOT_BITS] = empty_slot;
       end else if (tag_way == WAY_W'(w)) begin
         tag_write_data[w*SLOT_BITS +: SLOT_BITS] = new_slot;
+      end else if (tag_install && f2_row[w*SLOT_BITS +: PAGE_W] == tag_tag) begin
+        tag_write_data[w*SLOT_BITS +: SLOT_BITS] = empty_slot;
       end else begin
         tag_write_data[w*SLOT_BITS +: SLOT_BITS] = f2_row[w*SLOT_BITS +: SLOT_BITS];
       end

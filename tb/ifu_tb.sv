@@ -3736,6 +3736,94 @@ module ifu_tb;
     print_case("R15");
   endtask
 
+  // R14: line A has a tag parity error in way 2 and a lower way counts as invalid. A misses, is
+  // filled again, and must then be in one way only, so the damaged copy shows no more parity errors
+  // and a read with the check off hits once.
+  task automatic check_r14_copy(logic [VA_W-1:0] line_a, string how);
+    int unsigned parity_before;
+    int unsigned parity_after;
+    int requests_before;
+
+    requests_before = request_count(line_a);
+    fetch_lines('{line_a}, "R14 refill");
+    if (request_count(line_a) != requests_before + 1) begin
+      fail($sformatf("R14 (%s): line %h with a parity error was requested %0d times, expected once",
+                     how, line_a, request_count(line_a) - requests_before));
+    end
+
+    axi_write(REG_CTRL, 32'h0000_0080);
+    requests_before = request_count(line_a);
+    fetch_lines('{line_a, line_a}, "R14 check off");
+    axi_write(REG_CTRL, 32'h0000_0082);
+    read_counter(REG_PARITY, parity_before);
+    fetch_lines('{line_a, line_a}, "R14 check on");
+    read_counter(REG_PARITY, parity_after);
+    if (request_count(line_a) != requests_before) begin
+      fail($sformatf("R14 (%s): line %h missed again after its refill", how, line_a));
+    end
+    if (parity_after != parity_before) begin
+      fail($sformatf("R14 (%s): line %h still reads a parity error after its refill (PARITY %0d to %0d)",
+                     how, line_a, parity_before, parity_after));
+    end
+  endtask
+
+  task automatic case_r14();
+    logic [VA_W-1:0] other [2];
+    logic [VA_W-1:0] line_a;
+    int ids [2];
+    axi_write(REG_CTRL, 32'h0000_0082);
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int k = 0; k < 2; k++) begin
+        other[k] = set_line(k, 20 + bank);
+      end
+      line_a = set_line(2, 20 + bank);
+
+      // (a) ways 0 and 1 go to fills held open, whose lines a redirect drops
+      invalidate_cache("R14");
+      for (int k = 0; k < 2; k++) begin
+        hold_new_fills = 1'b1;
+        if (k == 0) begin
+          push_block(other[k], 63);
+        end else begin
+          push_redirect(make_block(other[k], 63, 1'b0), 1'b1, TO_TAIL, 0, 0);
+        end
+        wait_request(other[k], ids[k], "R14 open fill");
+        hold_new_fills = 1'b0;
+      end
+
+      // A takes way 2 with its parity bit inverted, while the check is off so that it hits
+      axi_write(REG_CTRL, 32'h0000_0080);
+      axi_write(REG_ERRINJ, 32'h1 << bank);
+      push_redirect(make_block(line_a, 63, 1'b0), 1'b1, TO_TAIL, 0, 0);
+      wait_lines("R14 line A");
+      axi_write(REG_ERRINJ, 32'h0);
+      axi_write(REG_CTRL, 32'h0000_0082);
+
+      // the fill of way 0 fails, so way 0 is written invalid
+      misses[ids[0]].error = 2'b01;
+      release_beats(ids[0], cycle + 1, cycle + 2);
+      release_beats(ids[1], cycle + 3, cycle + 4);
+      drain("R14 open fills");
+      fill_faults.delete(physical_line(other[0][VA_W-1:6]));
+      check_r14_copy(line_a, "way 0 invalid");
+
+      // (b) way 0 holds another line with a parity error, filled with the check off
+      invalidate_cache("R14");
+      axi_write(REG_CTRL, 32'h0000_0080);
+      axi_write(REG_ERRINJ, 32'h1 << bank);
+      fetch_lines('{other[0]}, "R14 way 0");
+      axi_write(REG_ERRINJ, 32'h0);
+      fetch_lines('{other[1]}, "R14 way 1");
+      axi_write(REG_ERRINJ, 32'h1 << bank);
+      fetch_lines('{line_a}, "R14 way 2");
+      axi_write(REG_ERRINJ, 32'h0);
+      axi_write(REG_CTRL, 32'h0000_0082);
+      check_r14_copy(line_a, "way 0 damaged");
+    end
+    axi_write(REG_CTRL, CTRL_RESET);
+    print_case("R14");
+  endtask
+
   // lines of one fill stream, one per set group of the even bank
   function automatic logic [VA_W-1:0] stream_line(int trial, int k);
     return line_va(page(16'h400 + 2 * trial), 16 * k);
@@ -4124,6 +4212,7 @@ module ifu_tb;
     if (only_case == "" || only_case == "R7") case_r7();
     if (only_case == "" || only_case == "R8") case_r8();
     if (only_case == "" || only_case == "R9") case_r9();
+    if (only_case == "" || only_case == "R14") case_r14();
     if (only_case == "" || only_case == "R15") case_r15();
     if (only_case == "" || only_case == "R16") case_r16();
     if (only_case == "" || only_case == "R17") case_r17();
