@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow or of `signoff`, with the commit whose files it used.
 Placement figures have ideal clocks and placement parasitics; setup is at SS and hold at FF.
-Overflow and DRC counts wait for routing.
+From C1 on, clocks are propagated through the built trees.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +79,57 @@ Overflow and DRC counts wait for routing.
      - 22,203 um2, 45%
      - :doc:`p2_placement`
 
+   * - C1
+     - a52aaf9
+     - clock trees, setup and hold repair, shift hold
+     - +0.0003
+     - 0.00
+     - +0.007
+     - -
+     - -
+     - 23,771 um2, 48%; 6,073 hold buffers
+     - :doc:`c1_clock_tree`
+   * - G1
+     - 876e8ba
+     - global route with repair
+     - -0.011
+     - -0.028
+     - -0.008
+     - 0
+     - -
+     - 23,901 um2, 48%; 770,454 um of global route
+     - :doc:`g1_global_route`
+   * - R1
+     - 0cc6d46
+     - detailed route, iteration 0
+     - -
+     - -
+     - -
+     - 0
+     - 26,428 router markers after iteration 0
+     - 653,347 um of wire, 727,957 vias
+     - :doc:`g1_global_route`
+   * - P3
+     - cd5ad5e
+     - global placement with setup repair
+     - +0.0001
+     - 0.00
+     - -0.013
+     - -
+     - -
+     - 22,219 um2, 45%; 55,887 cells after synthesis
+     - :doc:`c2_second_rtl`
+   * - C2
+     - cd5ad5e
+     - clock trees; hold repair stopped at its buffer limit
+     - +0.00003
+     - 0.00
+     - -0.049
+     - -
+     - -
+     - 6,261 hold buffers at the limit
+     - :doc:`c2_second_rtl`
+
 .. list-table:: Sign-off runs
    :header-rows: 1
 
@@ -106,3 +157,19 @@ Overflow and DRC counts wait for routing.
      - a78db7a
      - `--early` on P2's database
      - PARTIAL with lock (N/A in a clone without the locked copy), placement (taps), exceptions, constrained and sdc passing; 44,818 timed endpoints, 8 exceptions
+   * - L1
+     - a52aaf9, C1's database
+     - `--only size,structure,crossings`
+     - size passes (47,369 of 96,000 planned cells); structure and crossings fail until the unread write bits, the reset crossings and the related clocks are listed, and then pass
+   * - L2
+     - a52aaf9, C1's database
+     - `--only equiv,rtl,gatesim`
+     - PASS; rtl rests on 20,000 random cycles for 13 of 31,806 points (tag macro `wd_in` bits)
+   * - F5
+     - cd5ad5e
+     - `--only lock,design,bench,coverage,mutants`
+     - PASS; mutants 28 of 30 (general) and 20 of 20 (control), lines 100%, branches 99.4%
+   * - L3
+     - 876e8ba, G1's database
+     - `--only placement,macros,grid`
+     - placement and macros pass; grid fails on the supply pins of cells added after the last global_connect (31,916), which the detailed-route and final stages connect

@@ -5,44 +5,54 @@ It queues fetch blocks from the branch predictor in a fetch target queue, reads 
 Misses and prefetches go to the L2, and the L2's 288-bit fill bus to the load-store unit passes through the block in one register stage.
 The block is one flat level, `ifu`, on ASAP7 with M8 and M9 removed, at 850 MHz.
 
-It is **not signed off**: the design has been taken through global placement, and the routed database and the full sign-off run are the next work.
+It is **not signed off**.
+The block has been taken through the clock trees and global routing with every timing repair, and detailed routing of that database (run R1) was still converging when these figures were written, so the GDS, the hand-off views and the full `signoff run` are not made yet.
+That layout is of the RTL as it stood at commit 876e8ba (last changed in 431bb25).
+The RTL now has the fixes of the second plan review (cd5ad5e), taken through placement and the clock trees once (runs P3 and C2), and the fix of R14 after them, which has not been synthesised yet.
 
 ![Placed layout](doc/images/placed.png)
 
-The picture is run P2's placed database (`make picture`): the eight data macros along the north edge, the two tag macros back to back at the south centre, cells in grey and the M7 supply straps in red.
+The picture is run P2's placed database: the eight data macros along the north edge, the two tag macros back to back at the south centre, cells in grey and the M7 supply straps in red. `make picture` draws the routed database once it exists.
 
 ## Targets against results
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, `clk` 1.176 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 at sign-off; -0.06 ns at placement | +0.3 ps, TNS 0 at placement (ideal clocks) | P2, a78db7a |
-| Hold at FF, 8 ps uncertainty | >= 0 | -14.1 ps on macro inputs, before hold repair | P2, a78db7a |
-| `axi_clk` 2.352 ns, synchronous to `clk` | met | met at placement | P2, a78db7a |
-| Throughput, workload run | >= 128 bytes per cycle | 128 | F4, b3e2e3c |
-| Redirect at the pin to first line | <= 5 cycles | 4 | F4, b3e2e3c |
-| Cells | about 48,000 | 47,369 logic cells, buffers and ties aside (55,958 in all) | S3, 431bb25 |
-| SLVT share | <= 25% of cells | 14.8% after synthesis, 8.5% of 53,975 placed cells | S3 and P2 |
-| Outline | 2:1, 46% starting utilization | 318.06 x 159.03 um; 46.0% at S1, 44.5% at S3 | S1, S3 |
-| Layers | M1 to M7 only | nothing above M7 in the placed database | P2 |
+| Setup at SS 0.63 V 100 C, `clk` 1.176 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 at sign-off | +0.3 ps after the clock tree (placement parasitics); -11.5 ps, TNS -28.5 ps at global route after repair | C1, a52aaf9; G1, 876e8ba |
+| Hold at FF, 8 ps uncertainty | >= 0 | +6.6 ps after the clock tree with 6,073 hold buffers; -8.0 ps at global route | C1; G1 |
+| `axi_clk` 2.352 ns, synchronous to `clk`, trees aligned | met; insertion delays within 30 ps | 444.1 against 435.1 ps at SS, 266.2 against 254.9 ps at FF (placement parasitics) | C1 |
+| Throughput, workload run | >= 128 bytes per cycle | 128 | F5, cd5ad5e |
+| Redirect at the pin to first line | <= 5 cycles | 4 | F5, cd5ad5e |
+| Cells | about 48,000 | 47,369 logic cells, buffers and ties aside (55,958 in all); 55,887 in all at cd5ad5e | S3, 431bb25; P3 |
+| SLVT share | <= 25% of cells | 14.8% after synthesis, 8.5% of 53,975 placed cells; not yet measured after routing | S3 and P2 |
+| Outline | 2:1, 46% starting utilization | 318.06 x 159.03 um; 46.0% at S1, 44.5% at S3 and P3 | S1, S3, P3 |
+| Layers | M1 to M7 only | routing limited to M2 to M7; no GDS yet | R1 |
+| Routing | no overflow, no DRC | no overflow at global route (20.6% of resources); 26,428 router markers after the first of up to 64 iterations | G1, R1 |
 | Static IR drop | 3% per rail | 4.98% VDD, 3.60% VSS (estimate, default activity) | IR1 |
 | Port budgets, both modes | as locked | `signoff --early` passes sdc, constrained and exceptions on 44,818 endpoints | E2, a78db7a |
-| Scan, `shift` at 100 MHz | full scan, balanced chains | 7 `clk` chains of 1,342 or 1,343 and 1 `axi_clk` chain of 72, stitched by placement; shift not yet simulated | P2 |
-| Routing, DRC, LVS, power, sign-off timing | SIGNOFF PASS | not run yet | - |
+| Scan, `shift` at 100 MHz | full scan, balanced chains | 7 `clk` chains of 1,342 or 1,343 and 1 `axi_clk` chain of 72; the shift simulation passes on the placed netlist | P2; `make check-scan` on 3_3_place |
+| Equivalence, RTL match, gate simulation, structure, crossings | pass | pass on the clock-tree database | L1, L2, a52aaf9 |
+| DRC, LVS, power, sign-off timing | SIGNOFF PASS | not run yet | - |
 
 Runs are recorded in [runs/](runs/runs.rst). Figures whose run names a commit come from that commit's files.
 
 ## What is closed and what is open
 
-Closed: `signoff run --only lock,design,bench,coverage,mutants` passes (run F4 on b3e2e3c, with 28 of 30 mutants caught in the general draw and 19 of 20 in the control draw). The specification ([doc/specification.rst](doc/specification.rst), [doc/interface.rst](doc/interface.rst), [doc/microarchitecture.rst](doc/microarchitecture.rst)), the review table ([doc/design_review.rst](doc/design_review.rst)), the two Rumur protocol models ([doc/models.rst](doc/models.rst)), the RTL, the nine-run testbench, the seven-layer platform, the constraints of both modes, and the flow through placement with its floorplan and scan checks ([doc/floorplan.rst](doc/floorplan.rst)) are in place.
+Closed:
+- `signoff run --only lock,design,bench,coverage,mutants` passes on cd5ad5e (run F5): 28 of 30 mutants in the general draw, 20 of 20 in the control draw, 100% of lines and 99.4% of branches.
+- On the clock-tree database of the earlier RTL, `signoff` passes size, structure, crossings, equiv, rtl and gatesim (L1, L2).
+- The specification ([doc/specification.rst](doc/specification.rst), [doc/interface.rst](doc/interface.rst), [doc/microarchitecture.rst](doc/microarchitecture.rst)), the review table with both plan reviews ([doc/design_review.rst](doc/design_review.rst)), the two Rumur protocol models ([doc/models.rst](doc/models.rst)), the floorplan and clocking ([doc/floorplan.rst](doc/floorplan.rst)), the integration notes ([doc/integration.rst](doc/integration.rst)), the RTL, the testbench, the constraints of both modes, and every flow stage from synthesis to GDS and the views are in place.
 
-Open (the checks that `signoff` makes on these have not been run yet, so signoff/pending holds no row):
-- Placed setup is met with 0.3 ps to spare on the west input paths into the FTQ's free count; the clock tree will move it.
-- Hold at FF (-14.1 ps on macro inputs) waits for hold repair after the clock tree.
-- The outline was sized at S1 for 32 entries, so placement starts at 44.5%; it is to be sized again at RTL freeze.
+Open, with no signoff/pending rows yet because the full run has not been made:
+- Detailed routing of G1's database (R1), then the GDS, the views and the full `signoff run` with the own checks (`make signoff`).
+- The layout is of the earlier RTL; the RTL of cd5ad5e stopped in the clock tree stage (C2), where hold repair on the data macros' `wd_in` reached its limit of 10% of the instances at -48.6 ps. The macros' clock buffers are to hang one level higher in the tree.
+- Setup at global route misses by 11.5 ps on west inputs into the G registers, which the tree clocks 47 ps ahead of the mean arrival that the port budgets count from.
 - Static IR drop over 3% in the estimate. The kit caps an M7 strap at 0.544 um, and each feed point lands on one strap.
-- Clock tree, routing, GDS, hand-off views and the full sign-off run, with the scan shift simulation, the four-state reset simulation, and the skew and insertion-delay scripts.
+- The outline was sized at S1 for 32 entries, so placement starts at 44.5%; it is to be sized again at RTL freeze.
 - `make ci` took 43 minutes in a clean clone (run P2), against an aim of 20; timing-driven global placement takes about 30 of them.
-- Weaknesses found and not yet mended: after a tag parity error the line is refilled into another way, and if the parity check is then turned off both ways hit, which trips the RTL's one-way assertion (random seeds 57 and 243 of a scan outside the bench); the bench reads `DROPPED` with a race against beats dropped during the AXI read; mutant survivors 17 (outputs while their valid bit is low, which the interface leaves free) and 20 (the replay register's reset) have no test; the pipeline model leaves out the second bank, the second set and the invalidate command (doc/models.rst says what each model leaves out).
+- Weaknesses not yet mended, and R14: a fill's tag write now clears any other way with the same tag, so the two-way hit after a parity error (R14) is gone from the RTL (CASE R14 failed before the fix), but that RTL has not been through synthesis or layout. Mutant survivors 16 (an FTQ stage valid bit) and 19 (the even bank's replay-register reset) change no output value that the interface defines: 16 alters only `commit_info_1` and `tlb_*_req_vpn` while their valid bits are low, and 19's extra replay clears at the second reset edge, which every legal reset reaches; this rests on a side-by-side simulation of about 410,000 cycles each outside the bench, not on a proof. The pipeline model leaves out the second bank, the second set and the invalidate command, and does not model the refused beat's second request or the fault delivery of R18 (doc/models.rst).
+
+Own checks, beside `signoff` (`make signoff` runs them all): `make check-scan` (shift through every chain on the routed netlist), `make check-reset-x` (four-state Icarus run on the synthesized netlist: no control output unknown after either reset), `make check-clocks` (insertion delay of both trees within 30 ps at every corner), and `make check-final` (utilization, SLVT share, macros, pins, chains and layers on the routed database). Flat timing across a hierarchy does not apply: the block is one flat level. Each own check was seen to fail once on a bad input made by a script in tests/cases/bad_inputs: the scan simulation on a netlist with one scan enable tied low (`FAIL chain 3: 123 of 256 bits wrong after 1343 shifts`) and the chain tracer on one with a register left off its chain, the reset run on a netlist whose `bp_ready` register loads X during reset (`FAIL 170.0 ns, both released, cycle 1: bp_ready = 0000000x`), and the clock check on C1's database with the `axi_clk` root buffers bypassed (`FAIL slow: axi_clk minus clk mean insertion -198.1 ps (limit 30)`). check_floorplan.tcl fails on P2's database with one data macro turned to R0 (`FAIL macro u_bank_even.u_data_1.u_macro is R0, planned MX`).
 
 ## Use
 
@@ -54,8 +64,11 @@ Tools: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-s
 | `make platform` | Builds build/platform/asap7, the kit without M8, M9, V7 and V8 |
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage; a stage is redone only when its inputs' content changes |
 | `make check-flow` | OpenROAD's checks and the floorplan and scan checks on the placed database |
+| `make cts`, `make route`, `make gds` | Clock trees, routing, and the final database, DEF, netlist and GDS |
+| `make views` | Hand-off views in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order |
+| `make signoff` | Every stage to GDS, the views, `signoff run signoff/ifu.toml` in full, and the own checks |
 | `make ir-estimate` | Static drop estimate on the placed database |
 | `make model` | The two protocol models, outside CI |
-| `make picture` | The layout picture above |
+| `make picture` | The layout picture, from the routed database |
 
 build/ holds every result; nothing built is committed.
