@@ -147,8 +147,7 @@ signoff: $(FLOW)/6_final.gds views
 model:
 	$(MAKE) -C model
 
-# layout picture for the documents, from the placed database
+# layout picture for the documents, from the routed database
 
-picture: $(FLOW)/3_3_place.odb
-	ODB=$(FLOW)/3_3_place.odb DEF=$(FLOW)/3_3_place.def openroad -no_init -exit scripts/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_image.py $(PLATFORM) $(FLOW)/3_3_place.def doc/images/placed.png 1200
+picture: $(FLOW)/6_final.odb
+	$(PYTHON_EXE) scripts/layout_image.py $(PLATFORM) $(FLOW)/6_final.def doc/images/routed.png 1200

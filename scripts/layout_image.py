@@ -29,17 +29,20 @@ index = view.load_layout(def_file, options, True)
 view.max_hier()
 view.add_missing_layers()
 
-# cell and macro outlines, and the M7 straps of the grid
+# cell and macro outlines, M5 and M6 wires, and M7, where the grid's top
+# straps run
+colours = {"M5": 0x60a060, "M6": 0x6080c0, "M7": 0xd04040}
 for layer in view.each_layer():
     name = layer.source
-    layer.visible = "OUTLINE" in name or name.startswith("M7")
+    metal = name.split(" ")[0].split("/")[0].split(".")[0]
+    layer.visible = "OUTLINE" in name or metal in colours
     if "OUTLINE" in name:
         layer.frame_color = 0x404040
         layer.fill_color = 0xb0c4de
         layer.dither_pattern = 1
-    elif name.startswith("M7"):
-        layer.frame_color = 0xd04040
-        layer.fill_color = 0xd04040
+    elif metal in colours:
+        layer.frame_color = colours[metal]
+        layer.fill_color = colours[metal]
         layer.dither_pattern = 0
 view.zoom_fit()
 view.save_image(png_file, width, width // 2)
