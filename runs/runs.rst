@@ -169,6 +169,10 @@ From C1 on, clocks are propagated through the built trees.
      - cd5ad5e
      - `--only lock,design,bench,coverage,mutants`
      - PASS; mutants 28 of 30 (general) and 20 of 20 (control), lines 100%, branches 99.4%
+   * - F6
+     - f3eb025
+     - `--only lock,design,bench,coverage,mutants`
+     - PASS; CASE R14 passes; mutants 28 of 30 and 20 of 20, lines 100%, branches 99.4%
    * - L3
      - 876e8ba, G1's database
      - `--only placement,macros,grid`

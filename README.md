@@ -21,8 +21,8 @@ The picture is run P2's placed database: the eight data macros along the north e
 | Setup at SS 0.63 V 100 C, `clk` 1.176 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 at sign-off | +0.3 ps after the clock tree (placement parasitics); -11.5 ps, TNS -28.5 ps at global route after repair | C1, a52aaf9; G1, 876e8ba |
 | Hold at FF, 8 ps uncertainty | >= 0 | +6.6 ps after the clock tree with 6,073 hold buffers; -8.0 ps at global route | C1; G1 |
 | `axi_clk` 2.352 ns, synchronous to `clk`, trees aligned | met; insertion delays within 30 ps | 444.1 against 435.1 ps at SS, 266.2 against 254.9 ps at FF (placement parasitics) | C1 |
-| Throughput, workload run | >= 128 bytes per cycle | 128 | F5, cd5ad5e |
-| Redirect at the pin to first line | <= 5 cycles | 4 | F5, cd5ad5e |
+| Throughput, workload run | >= 128 bytes per cycle | 128 | F6, f3eb025 |
+| Redirect at the pin to first line | <= 5 cycles | 4 | F6, f3eb025 |
 | Cells | about 48,000 | 47,369 logic cells, buffers and ties aside (55,958 in all); 55,887 in all at cd5ad5e | S3, 431bb25; P3 |
 | SLVT share | <= 25% of cells | 14.8% after synthesis, 8.5% of 53,975 placed cells; not yet measured after routing | S3 and P2 |
 | Outline | 2:1, 46% starting utilization | 318.06 x 159.03 um; 46.0% at S1, 44.5% at S3 and P3 | S1, S3, P3 |
@@ -39,7 +39,7 @@ Runs are recorded in [runs/](runs/runs.rst). Figures whose run names a commit co
 ## What is closed and what is open
 
 Closed:
-- `signoff run --only lock,design,bench,coverage,mutants` passes on cd5ad5e (run F5): 28 of 30 mutants in the general draw, 20 of 20 in the control draw, 100% of lines and 99.4% of branches.
+- `signoff run --only lock,design,bench,coverage,mutants` passes on f3eb025 (run F6): 28 of 30 mutants in the general draw, 20 of 20 in the control draw, 100% of lines and 99.4% of branches.
 - On the clock-tree database of the earlier RTL, `signoff` passes size, structure, crossings, equiv, rtl and gatesim (L1, L2).
 - The specification ([doc/specification.rst](doc/specification.rst), [doc/interface.rst](doc/interface.rst), [doc/microarchitecture.rst](doc/microarchitecture.rst)), the review table with both plan reviews ([doc/design_review.rst](doc/design_review.rst)), the two Rumur protocol models ([doc/models.rst](doc/models.rst)), the floorplan and clocking ([doc/floorplan.rst](doc/floorplan.rst)), the integration notes ([doc/integration.rst](doc/integration.rst)), the RTL, the testbench, the constraints of both modes, and every flow stage from synthesis to GDS and the views are in place.
 
