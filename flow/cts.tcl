@@ -45,35 +45,10 @@ clock_tree_synthesis \
 
 # macros on the register tree
 # A macro's clock pin loads as much as fifty registers, so each macro gets a
-# buffer of its own beside the pin. The buffer copies a buffer of the
-# ungated tree above the leaf nearest the macro, and hangs on that buffer's
-# input. Leaves behind a clock gate are never taken. The tree builder
-# delays the ungated leaves to match the gated ones, which put the macros
-# 70 to 120 ps after the fill registers that drive their data inputs (runs
-# C1 and C2), so the buffer climbs toward the root until its input is
-# clocked 60 ps ahead of the registers' mean at SS: about one buffer for
-# the copy itself and 30 ps for the macro.
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
-set macro_target [expr {[sta::time_sta_ui [dict get $clock_means slow]] - 60.0}]
-puts [format "macro clock buffers hang where the clock arrives by %.1f ps at SS" $macro_target]
-
-proc input_arrival {inst} {
-    set vertex [lindex [[get_pins [$inst getName]/A] vertices] 0]
-    set arrivals [::clock_arrival::edges $vertex rise max]
-    return [sta::time_sta_ui [dict get $arrivals [list clk slow rise]]]
-}
-
-proc input_driver {inst} {
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
+# buffer of its own beside the pin. The buffer copies the leaf buffer
+# nearest the macro among those that clock registers, and hangs on that
+# buffer's input, so the macro is clocked with the registers around it.
+# Leaves behind a clock gate are never taken.
 proc leaf_drivers {root} {
     set found {}
     set pending [list $root]
@@ -123,14 +98,6 @@ foreach {inst root_name} $macro_clocks {
     if {$best eq ""} {
         error "no leaf buffer of $root_name for [$inst getName]"
     }
-    set leaf $best
-    while {[input_arrival $best] > $macro_target} {
-        set parent [input_driver $best]
-        if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
-            break
-        }
-        set best $parent
-    }
     set name clkbuf_macro_[string map {. _} [$inst getName]]
     set buffer [odb::dbInst_create $block [$best getMaster] $name]
     set output [odb::dbNet_create $block ${name}_out]
@@ -140,11 +107,12 @@ foreach {inst root_name} $macro_clocks {
     [$inst findITerm clk] connect $output
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "macro %s beside a copy of %s, above leaf %s %.1f um away, input at %.1f ps" \
-        [$inst getName] [$best getName] [$leaf getName] [expr {$best_distance / 1000.0}] [input_arrival $best]]
+    puts "macro [$inst getName] beside a copy of [$best getName], [expr {$best_distance / 1000.0}] um away"
 }
 
 # timing with the tree
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
 detailed_placement
 
 # one insertion delay for both clocks
