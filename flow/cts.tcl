@@ -188,11 +188,14 @@ report_clock_latency -clock axi_clk
 # setup and hold repair at both corners
 # The SDC is read again so that port budgets count from the tree's mean
 # arrival. Hold gets a margin of 10 ps for the change from placement
-# estimates to extracted wires.
+# estimates to extracted wires. Hold repair needs a little over 10% of the
+# instances as buffers (6,073 in C1, and the limit of 6,261 reached in C2),
+# mostly on the data macros' inputs and the scan inputs; at 48% utilization
+# the core has room for 15%.
 read_sdc $sdc_func
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -max_passes 5
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 15
 detailed_placement
 check_placement -verbose
 
