@@ -31,3 +31,21 @@ The cause is the same in both: each data macro's clock buffer hangs on the input
 
 Next run: hang each macro's clock buffer one level higher in the tree, which moves the macro clock about one buffer delay earlier, and judge the setup of the macro address paths (the way-replay loop ends there) against the hold buffers saved, before any change of the limit.
 Not run past this stage: global and detailed routing and sign-off of this RTL.
+
+C3: macro clocks higher in the tree
+-----------------------------------
+
+C3 repeated C1's clock tree stage on C1's placed database, with each macro's clock buffer hung up the ungated tree until its input was clocked 60 ps ahead of the registers' mean at SS (371.0 ps against a mean of 431 ps), so that only the tree, and not the RTL, differed from C1.
+Every macro's buffer landed on the input of a second-level buffer of the register tree (353 ps):
+
+.. code-block:: text
+
+   macro u_bank_even.u_data_0.u_macro beside a copy of clkbuf_2_0_0_clk_regs, above leaf clkbuf_leaf_71_clk_regs 62.7 um away, input at 353.1 ps
+   [INFO RSZ-0046] Found 6934 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -159.703 | -91258.977 | u_csr.cmd_copy[0]$_DFF_P_/SI
+    final |       0 |    6255 |            0 |    +4.4% |  -14.375 |  -1851.773 | u_bank_even.u_tag.u_macro/wd_in[191]
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The total hold miss before repair fell from -105.8 ns (C1) to -91.3 ns, but the tag macros, whose inputs come from the F2 row registers beside them, now wanted their clock later, and repair stopped at the limit with -14.4 ps left, where C1 had converged with 6,073 buffers.
+The change was reverted, and the limit of hold buffers after the tree was raised from 10% to 15% of the instances, which the 48% utilization leaves room for.
+A choice of clock point for each macro by its own input paths, rather than one rule for all ten, is left for later.

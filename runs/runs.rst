@@ -129,6 +129,16 @@ From C1 on, clocks are propagated through the built trees.
      - -
      - 6,261 hold buffers at the limit
      - :doc:`c2_second_rtl`
+   * - C3
+     - f4404ee, on C1's placed database
+     - clock trees with the macro clocks higher; hold repair stopped at its buffer limit
+     - +0.001
+     - 0.00
+     - -0.014
+     - -
+     - -
+     - 6,255 hold buffers at the limit
+     - :doc:`c2_second_rtl`
 
 .. list-table:: Sign-off runs
    :header-rows: 1
