@@ -101,12 +101,12 @@ From C1 on, clocks are propagated through the built trees.
      - :doc:`g1_global_route`
    * - R1
      - 0cc6d46
-     - detailed route, iteration 0
+     - detailed route, iterations 0 to 2 of up to 64, running
      - -
      - -
      - -
      - 0
-     - 26,428 router markers after iteration 0
+     - router markers 26,428 after iteration 0 (42 minutes on 8 threads) and 6,664 after iteration 1 (62 minutes)
      - 653,347 um of wire, 727,957 vias
      - :doc:`g1_global_route`
    * - P3

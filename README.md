@@ -27,7 +27,7 @@ The picture is run P2's placed database: the eight data macros along the north e
 | SLVT share | <= 25% of cells | 14.8% after synthesis, 8.5% of 53,975 placed cells; not yet measured after routing | S3 and P2 |
 | Outline | 2:1, 46% starting utilization | 318.06 x 159.03 um; 46.0% at S1, 44.5% at S3 and P3 | S1, S3, P3 |
 | Layers | M1 to M7 only | routing limited to M2 to M7; no GDS yet | R1 |
-| Routing | no overflow, no DRC | no overflow at global route (20.6% of resources); 26,428 router markers after the first of up to 64 iterations | G1, R1 |
+| Routing | no overflow, no DRC | no overflow at global route (20.6% of resources); router markers 26,428 after the first iteration and 6,664 after the second, of up to 64 | G1, R1 |
 | Static IR drop | 3% per rail | 4.98% VDD, 3.60% VSS (estimate, default activity) | IR1 |
 | Port budgets, both modes | as locked | `signoff --early` passes sdc, constrained and exceptions on 44,818 endpoints | E2, a78db7a |
 | Scan, `shift` at 100 MHz | full scan, balanced chains | 7 `clk` chains of 1,342 or 1,343 and 1 `axi_clk` chain of 72; the shift simulation passes on the placed netlist | P2; `make check-scan` on 3_3_place |
@@ -45,14 +45,15 @@ Closed:
 
 Open, with no signoff/pending rows yet because the full run has not been made:
 - Detailed routing of G1's database (R1), then the GDS, the views and the full `signoff run` with the own checks (`make signoff`).
-- The layout is of the earlier RTL; the RTL of cd5ad5e stopped in the clock tree stage (C2), where hold repair on the data macros' `wd_in` reached its limit of 10% of the instances at -48.6 ps. The macros' clock buffers are to hang one level higher in the tree.
+- The layout is of the earlier RTL. The RTL of cd5ad5e stopped in the clock tree stage (C2), where hold repair on the data macros' `wd_in` reached its limit of 10% of the instances at -48.6 ps. Hanging the macros' clock buffers higher in the tree (C3, on C1's placement) missed hold where C1 had met it, so it was reverted, and the limit is now 15%; the current RTL is being taken through the flow again with it (run P4).
 - Setup at global route misses by 11.5 ps on west inputs into the G registers, which the tree clocks 47 ps ahead of the mean arrival that the port budgets count from.
 - Static IR drop over 3% in the estimate. The kit caps an M7 strap at 0.544 um, and each feed point lands on one strap.
 - The outline was sized at S1 for 32 entries, so placement starts at 44.5%; it is to be sized again at RTL freeze.
 - `make ci` took 43 minutes in a clean clone (run P2), against an aim of 20; timing-driven global placement takes about 30 of them.
-- Weaknesses not yet mended, and R14: a fill's tag write now clears any other way with the same tag, so the two-way hit after a parity error (R14) is gone from the RTL (CASE R14 failed before the fix), but that RTL has not been through synthesis or layout. Mutant survivors 16 (an FTQ stage valid bit) and 19 (the even bank's replay-register reset) change no output value that the interface defines: 16 alters only `commit_info_1` and `tlb_*_req_vpn` while their valid bits are low, and 19's extra replay clears at the second reset edge, which every legal reset reaches; this rests on a side-by-side simulation of about 410,000 cycles each outside the bench, not on a proof. The pipeline model leaves out the second bank, the second set and the invalidate command, and does not model the refused beat's second request or the fault delivery of R18 (doc/models.rst).
+- R14 is mended in the RTL (a fill's tag write clears any other way with the same tag; CASE R14 failed before the fix), but that RTL has not been through layout yet.
+- Weaknesses not yet mended: mutant survivors 16 (an FTQ stage valid bit) and 19 (the even bank's replay-register reset) change no output value that the interface defines: 16 alters only `commit_info_1` and `tlb_*_req_vpn` while their valid bits are low, and 19's extra replay clears at the second reset edge, which every legal reset reaches; this rests on a side-by-side simulation of about 410,000 cycles each outside the bench, not on a proof. The pipeline model leaves out the second bank, the second set and the invalidate command, and does not model the refused beat's second request or the fault delivery of R18 (doc/models.rst).
 
-Own checks, beside `signoff` (`make signoff` runs them all): `make check-scan` (shift through every chain on the routed netlist), `make check-reset-x` (four-state Icarus run on the synthesized netlist: no control output unknown after either reset), `make check-clocks` (insertion delay of both trees within 30 ps at every corner), and `make check-final` (utilization, SLVT share, macros, pins, chains and layers on the routed database). Flat timing across a hierarchy does not apply: the block is one flat level. Each own check was seen to fail once on a bad input made by a script in tests/cases/bad_inputs: the scan simulation on a netlist with one scan enable tied low (`FAIL chain 3: 123 of 256 bits wrong after 1343 shifts`) and the chain tracer on one with a register left off its chain, the reset run on a netlist whose `bp_ready` register loads X during reset (`FAIL 170.0 ns, both released, cycle 1: bp_ready = 0000000x`), and the clock check on C1's database with the `axi_clk` root buffers bypassed (`FAIL slow: axi_clk minus clk mean insertion -198.1 ps (limit 30)`). check_floorplan.tcl fails on P2's database with one data macro turned to R0 (`FAIL macro u_bank_even.u_data_1.u_macro is R0, planned MX`).
+Own checks, beside `signoff` (`make signoff` runs them all): `make check-scan` (shift through every chain on the routed netlist), `make check-reset-x` (four-state Icarus run on the synthesized netlist: no control output unknown after either reset), `make check-clocks` (insertion delay of both trees within 30 ps at every corner), and `make check-final` (utilization, SLVT share, macros, pins, chains and layers on the routed database). Flat timing across a hierarchy does not apply: the block is one flat level. Each own check was seen to fail once on a bad input made by a script in tests/cases/bad_inputs: the scan simulation on a netlist with one scan enable tied low (`FAIL chain 3: 123 of 256 bits wrong after 1343 shifts`) and the chain tracer on one with a register left off its chain, the reset run on a netlist whose `bp_ready` register loads X during reset (`FAIL 170.0 ns, both released, cycle 1: bp_ready = 0000000x`), and the clock check on C1's database with the `axi_clk` root buffers bypassed (`FAIL slow: axi_clk minus clk mean insertion -198.1 ps (limit 30)`). check_floorplan.tcl fails on the placed database with one data macro turned to R0 (`FAIL macro u_bank_even.u_data_1.u_macro is R0, planned MX`).
 
 ## Use
 
