@@ -139,6 +139,16 @@ From C1 on, clocks are propagated through the built trees.
      - -
      - 6,255 hold buffers at the limit
      - :doc:`c2_second_rtl`
+   * - P4
+     - f7f63be
+     - global placement with setup repair, then `make check-flow`
+     - +0.002
+     - 0.00
+     - -0.016
+     - -
+     - -
+     - 22,298 um2, 45%; utilization 44.7% at the floorplan, SLVT 9.0% of 54,408 cells; floorplan and scan checks pass
+     - :doc:`c2_second_rtl`
 
 .. list-table:: Sign-off runs
    :header-rows: 1
@@ -187,3 +197,7 @@ From C1 on, clocks are propagated through the built trees.
      - 876e8ba, G1's database
      - `--only placement,macros,grid`
      - placement and macros pass; grid fails on the supply pins of cells added after the last global_connect (31,916), which the detailed-route and final stages connect
+   * - E3
+     - f7f63be
+     - `--early` on P4's database (the CI run's last step)
+     - PARTIAL with placement (taps), exceptions, constrained and sdc passing

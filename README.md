@@ -23,13 +23,13 @@ The picture is run P2's placed database: the eight data macros along the north e
 | `axi_clk` 2.352 ns, synchronous to `clk`, trees aligned | met; insertion delays within 30 ps | 444.1 against 435.1 ps at SS, 266.2 against 254.9 ps at FF (placement parasitics) | C1 |
 | Throughput, workload run | >= 128 bytes per cycle | 128 | F6, f3eb025 |
 | Redirect at the pin to first line | <= 5 cycles | 4 | F6, f3eb025 |
-| Cells | about 48,000 | 47,369 logic cells, buffers and ties aside (55,958 in all); 55,887 in all at cd5ad5e | S3, 431bb25; P3 |
-| SLVT share | <= 25% of cells | 14.8% after synthesis, 8.5% of 53,975 placed cells; not yet measured after routing | S3 and P2 |
-| Outline | 2:1, 46% starting utilization | 318.06 x 159.03 um; 46.0% at S1, 44.5% at S3 and P3 | S1, S3, P3 |
+| Cells | about 48,000 | 47,369 logic cells, buffers and ties aside (55,958 in all); 56,172 in all at f7f63be | S3, 431bb25; P4 |
+| SLVT share | <= 25% of cells | 9.0% of 54,408 placed cells at f7f63be; not yet measured after routing | P4 |
+| Outline | 2:1, 46% starting utilization | 318.06 x 159.03 um; 46.0% at S1, 44.7% at P4 | S1, P4 |
 | Layers | M1 to M7 only | routing limited to M2 to M7; no GDS yet | R1 |
 | Routing | no overflow, no DRC | no overflow at global route (20.6% of resources); router markers 26,428 after the first iteration and 6,664 after the second, of up to 64 | G1, R1 |
 | Static IR drop | 3% per rail | 4.98% VDD, 3.60% VSS (estimate, default activity) | IR1 |
-| Port budgets, both modes | as locked | `signoff --early` passes sdc, constrained and exceptions on 44,818 endpoints | E2, a78db7a |
+| Port budgets, both modes | as locked | `signoff --early` passes sdc, constrained and exceptions | E3, f7f63be |
 | Scan, `shift` at 100 MHz | full scan, balanced chains | 7 `clk` chains of 1,342 or 1,343 and 1 `axi_clk` chain of 72; the shift simulation passes on the placed netlist | P2; `make check-scan` on 3_3_place |
 | Equivalence, RTL match, gate simulation, structure, crossings | pass | pass on the clock-tree database | L1, L2, a52aaf9 |
 | DRC, LVS, power, sign-off timing | SIGNOFF PASS | not run yet | - |
@@ -45,7 +45,7 @@ Closed:
 
 Open, with no signoff/pending rows yet because the full run has not been made:
 - Detailed routing of G1's database (R1), then the GDS, the views and the full `signoff run` with the own checks (`make signoff`).
-- The layout is of the earlier RTL. The RTL of cd5ad5e stopped in the clock tree stage (C2), where hold repair on the data macros' `wd_in` reached its limit of 10% of the instances at -48.6 ps. Hanging the macros' clock buffers higher in the tree (C3, on C1's placement) missed hold where C1 had met it, so it was reverted, and the limit is now 15%; the current RTL is being taken through the flow again with it (run P4).
+- The layout is of the earlier RTL. The RTL of cd5ad5e stopped in the clock tree stage (C2), where hold repair on the data macros' `wd_in` reached its limit of 10% of the instances at -48.6 ps. Hanging the macros' clock buffers higher in the tree (C3, on C1's placement) missed hold where C1 had met it, so it was reverted, and the limit is now 15%; the current RTL has been placed again (P4, with `make check-flow` and `signoff --early` passing) and is going through the clock tree stage with it.
 - Setup at global route misses by 11.5 ps on west inputs into the G registers, which the tree clocks 47 ps ahead of the mean arrival that the port budgets count from.
 - Static IR drop over 3% in the estimate. The kit caps an M7 strap at 0.544 um, and each feed point lands on one strap.
 - The outline was sized at S1 for 32 entries, so placement starts at 44.5%; it is to be sized again at RTL freeze.
