@@ -49,3 +49,30 @@ Every macro's buffer landed on the input of a second-level buffer of the registe
 The total hold miss before repair fell from -105.8 ns (C1) to -91.3 ns, but the tag macros, whose inputs come from the F2 row registers beside them, now wanted their clock later, and repair stopped at the limit with -14.4 ps left, where C1 had converged with 6,073 buffers.
 The change was reverted, and the limit of hold buffers after the tree was raised from 10% to 15% of the instances, which the 48% utilization leaves room for.
 A choice of clock point for each macro by its own input paths, rather than one rule for all ten, is left for later.
+
+C4: the current RTL with a limit of 15%
+---------------------------------------
+
+C4 is the clock tree stage of commit f7f63be on P4's placement (the RTL with the R14 fix), with hold repair allowed 15% of the instances.
+The trees matched C1 (`clk` 423.1 ps and `axi_clk` 420.6 ps at SS, 244.9 and 252.4 ps at FF), setup repair closed 0.5 ps above zero, and hold repair again stopped at its limit:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 6723 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -143.749 | -130680.234 | u_bank_odd.u_data_1.u_macro/wd_in[49]
+    final |       1 |    9456 |            0 |    +5.1% |  -24.389 |    -792.335 | u_ftq.stage_valid[0]$_SDFF_PN0_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+So the limit is not the cause.
+Tracing the tree of C1b up from its clock gates showed why the registers under small gates come late:
+
+.. code-block:: text
+
+   u_way_pred.g_bank\[0\].g_group\[0\].u_gate.u_icg: delaybuf_18_clk <- clkbuf_leaf_8_clk <- delaybuf_25_clk <- delaybuf_27_clk
+       <- delaybuf_26_clk <- delaybuf_28_clk <- delaybuf_29_clk <- delaybuf_30_clk <- clkbuf_1_0_0_clk <- clkbuf_0_clk <- clk
+   u_miss.g_mshr\[0\].u_gate.u_icg: clkbuf_leaf_14_clk <- delaybuf_11_clk <- ... <- delaybuf_14_clk <- clkbuf_1_1_0_clk <- clkbuf_0_clk <- clk
+   u_bank_even.u_gate_data.u_icg: clkbuf_leaf_6_clk <- clkbuf_1_0_0_clk <- clkbuf_0_clk <- clk
+
+The tree builder's latency balancing puts six or seven BUFx12 ahead of each small gate to match the subtree it expects below the large ones, and those branches end 50 to 70 ps after the large ones, about half of the delay it added.
+Run C5 builds the tree with half of the balancing delay (`-delay_buffer_derate 0.5`) on P4's placement.

@@ -149,6 +149,16 @@ From C1 on, clocks are propagated through the built trees.
      - -
      - 22,298 um2, 45%; utilization 44.7% at the floorplan, SLVT 9.0% of 54,408 cells; floorplan and scan checks pass
      - :doc:`c2_second_rtl`
+   * - C4
+     - f7f63be, on P4
+     - clock trees; hold repair stopped at the raised limit of 15%
+     - +0.0005
+     - 0.00
+     - -0.024
+     - -
+     - -
+     - 9,456 hold buffers at the limit
+     - :doc:`c2_second_rtl`
 
 .. list-table:: Sign-off runs
    :header-rows: 1
