@@ -35,18 +35,12 @@ detailed_placement
 
 # trees for clk and axi_clk
 # Clock wires are estimated on M5, where the trunks run, and not at the
-# platform's default, which is four times too resistive for them. The tree
-# builder balances the gated branches by delay buffers ahead of the gates.
-# In C1 it put six or seven BUFx12 ahead of each gate of 16 to 46 registers
-# and none ahead of the gates of 512 or more, and those small branches then
-# ended 50 to 70 ps after the large ones, about half of the delay added, so
-# only half of it is inserted.
+# platform's default, which is four times too resistive for them.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
-    -delay_buffer_derate 0.5 \
     -repair_clock_nets
 
 # macros on the register tree
