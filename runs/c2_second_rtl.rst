@@ -76,3 +76,36 @@ Tracing the tree of C1b up from its clock gates showed why the registers under s
 
 The tree builder's latency balancing puts six or seven BUFx12 ahead of each small gate to match the subtree it expects below the large ones, and those branches end 50 to 70 ps after the large ones, about half of the delay it added.
 Run C5 builds the tree with half of the balancing delay (`-delay_buffer_derate 0.5`) on P4's placement.
+
+C5 and C6: the balancing chains
+-------------------------------
+
+C5 built the tree on P4's placement with `-delay_buffer_derate 0.5`.
+The tree builder still inserted the same 47 delay buffers, and the insertion delays and the hold misses before repair were those of C4 to the picosecond, so the option does not reach these chains; it was taken out again.
+
+C6 took every second buffer out of each chain of delay buffers after the tree was built (`remove_buffers` with the names; odb's own instance removal stopped OpenROAD with an assertion).
+Chains branch, so 11 of the 48 came out, and the mean insertion of `clk` at SS fell from 423.1 to 411.1 ps.
+Hold before repair improved by a third, but repair then ended further from zero:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold endpoints before repair
+     - Worst and total before repair
+     - Buffers
+     - Worst and total after repair
+   * - C4
+     - 6,723
+     - -143.7 ps, -130.7 ns
+     - 9,456 (limit)
+     - -24.4 ps, -0.79 ns
+   * - C6
+     - 6,335
+     - -113.6 ps, -80.2 ns
+     - 9,456 (limit)
+     - -40.7 ps, -12.1 ns
+
+In C6 the worst misses left were scan inputs (`u_bank_even.replay_line[25]`/SI), where the chain's previous register sits under another branch of the tree.
+The chains were stitched by position before the tree existed, so a chain step often crosses from an early branch to a late one, and each such step needs several hold buffers on a path that has none of its own logic.
+The next change is to order each chain again after the tree by its leaf buffers, so that neighbours on a chain share a leaf, and then to judge the remaining hold repair; C6's chain removal was not kept.

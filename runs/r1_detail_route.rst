@@ -38,8 +38,17 @@ Router markers by iteration:
      - 5,863 (2,443 of them shorts on M3)
      - 57 minutes
    * - 3
-     - 5,565
+     - 371
+     - about 50 minutes
+   * - 4
+     - 72
      - a few minutes
+   * - 5, 6
+     - 31, 31
+     - a few minutes each
+   * - 7 (stubborn tiles)
+     - not finished
+     - over 15 minutes
 
 .. code-block:: text
 
@@ -52,5 +61,6 @@ Router markers by iteration:
    Total wire length on LAYER M7 = 11544 um.
    Total number of vias = 727957.
 
-M3 carries a third of the wire, and after the second iteration its shorts are most of what is left.
-Where they lie is not known yet: the router writes its marker report (build/flow/5_2_route_drc.rpt) only at the end.
+M3 carries a third of the wire, and after the second iteration its shorts were most of what was left; the third iteration cleared nearly all of them.
+The run was stopped in its seventh iteration, with 31 markers left, when the session ended; the router writes its database and its marker report (build/flow/5_2_route_drc.rpt) only at the end, so where the 31 lie is not known, and no routed database, GDS or sign-off run came of it.
+Each of the first three iterations took about an hour on 8 threads, so the next run of this stage is to use every core and to end at the iteration where the markers stop falling, with the last ones mended by an ECO stage.

@@ -101,14 +101,14 @@ From C1 on, clocks are propagated through the built trees.
      - :doc:`g1_global_route`
    * - R1
      - 0cc6d46
-     - detailed route, iterations 0 to 2 of up to 64, running
+     - detailed route, stopped in iteration 7 of up to 64 at the end of the session
      - -
      - -
      - -
      - 0
-     - router markers 26,428 after iteration 0 (42 minutes on 8 threads) and 6,664 after iteration 1 (62 minutes)
-     - 653,347 um of wire, 727,957 vias
-     - :doc:`g1_global_route`
+     - router markers 26,428, 6,664, 5,863, 371, 72, 31 and 31 after iterations 0 to 6
+     - 653,347 um of wire and 727,957 vias after iteration 0
+     - :doc:`r1_detail_route`
    * - P3
      - cd5ad5e
      - global placement with setup repair
@@ -155,6 +155,26 @@ From C1 on, clocks are propagated through the built trees.
      - +0.0005
      - 0.00
      - -0.024
+     - -
+     - -
+     - 9,456 hold buffers at the limit
+     - :doc:`c2_second_rtl`
+   * - C5
+     - db7db1d, on P4
+     - clock trees with `-delay_buffer_derate 0.5`; same as C4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stopped before repair ended, since the tree equalled C4's
+     - :doc:`c2_second_rtl`
+   * - C6
+     - working tree of f4576fb, on P4
+     - clock trees with 11 of 48 balancing buffers taken out; hold repair stopped at the limit
+     - +0.0004
+     - 0.00
+     - -0.041
      - -
      - -
      - 9,456 hold buffers at the limit
