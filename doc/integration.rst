@@ -34,7 +34,7 @@ pin_order.csv is the order for the neighbours' floorplans; it is written by scri
 Clocks
 ------
 
-Both clock ports must arrive with rising edges aligned, `axi_clk` being `clk` divided by two.
+Both clock ports must arrive with rising edges aligned, within 30 ps, `axi_clk` being `clk` divided by two; the block's constraints add those 30 ps to the uncertainty of paths between the two clocks.
 Inside the block both trees end at the same mean insertion delay, within 30 ps at every corner (scripts/check_clocks.tcl), so the chip balances the two ports as one.
 
 .. list-table:: Mean insertion delay at the registers (run C1, placement parasitics)

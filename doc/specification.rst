@@ -198,9 +198,9 @@ Clocks, resets and modes
      - AXI4-Lite slave, `CTRL`, `CMD`, `ERRINJ`
 
 `axi_clk` comes from the same source as `clk`, divided by two outside the block with rising edges aligned.
-Each clock has its own tree in the block, and both trees are balanced to one insertion delay at every corner, which the integration notes give.
-The two clock ports must therefore arrive edge-aligned.
-Paths between the clocks are timed as synchronous paths of one `clk` period, with no synchroniser and no exception, and with 30 ps of skew between the two trees, the limit that sign-off sets on ASAP7 for registers on port paths.
+Each clock has its own tree in the block, and both trees end at one mean insertion delay, within 30 ps at every corner, which the integration notes give.
+The two clock ports must therefore arrive edge-aligned, within 30 ps of each other.
+Paths between the clocks are timed as synchronous paths of one `clk` period, with no synchroniser and no exception, and with those 30 ps of port skew added to the uncertainty of every path between the two clocks (65 ps for setup and 38 ps for hold).
 A value sent between the clocks is held for at least two `clk` cycles, so a command is a toggle that the core side edge-detects.
 
 Each reset is asserted asynchronously and released through a two-flop synchroniser of its clock, and acts as a synchronous reset everywhere else, because ASAP7 has no scan flop with an asynchronous reset.

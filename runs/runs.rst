@@ -231,3 +231,7 @@ From C1 on, clocks are propagated through the built trees.
      - f7f63be
      - `--early` on P4's database (the CI run's last step)
      - PARTIAL with placement (taps), exceptions, constrained and sdc passing
+   * - E4
+     - working tree of fcfead4 with the port skew in the SDC, on P4's database
+     - `--early`
+     - PARTIAL with placement (taps), exceptions, constrained and sdc passing

@@ -9,6 +9,14 @@ create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# The two ports may arrive up to 30 ps apart at the chip, on top of the
+# trees' own skew, so paths between the clocks carry that much more.
+set port_skew 30
+foreach {from to} {clk axi_clk axi_clk clk} {
+    set_clock_uncertainty -setup [expr {35 + $port_skew}] -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -hold [expr {8 + $port_skew}] -from [get_clocks $from] -to [get_clocks $to]
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
