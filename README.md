@@ -20,7 +20,7 @@ The picture is run P2's placed database: the eight data macros along the north e
 |---|---|---|---|
 | Setup at SS 0.63 V 100 C, `clk` 1.176 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 at sign-off | +0.3 ps after the clock tree (placement parasitics); -11.5 ps, TNS -28.5 ps at global route after repair | C1, a52aaf9; G1, 876e8ba |
 | Hold at FF, 8 ps uncertainty | >= 0 | +6.6 ps after the clock tree with 6,073 hold buffers; -8.0 ps at global route | C1; G1 |
-| `axi_clk` 2.352 ns, synchronous to `clk`, trees aligned | met; insertion delays within 30 ps | 444.1 against 435.1 ps at SS, 266.2 against 254.9 ps at FF (placement parasitics) | C1 |
+| `axi_clk` 2.352 ns, synchronous to `clk`, trees aligned | met; insertion delays within 30 ps, 30 ps of port skew on crossing paths | 444.1 against 435.1 ps at SS, 266.2 against 254.9 ps at FF (placement parasitics); port skew in the SDC from b492c25 | C1; E4 |
 | Throughput, workload run | >= 128 bytes per cycle | 128 | F6, f3eb025 |
 | Redirect at the pin to first line | <= 5 cycles | 4 | F6, f3eb025 |
 | Cells | about 48,000 | 47,369 logic cells, buffers and ties aside (55,958 in all); 56,172 in all at f7f63be | S3, 431bb25; P4 |
@@ -41,6 +41,7 @@ Runs are recorded in [runs/](runs/runs.rst). Figures whose run names a commit co
 Closed:
 - `signoff run --only lock,design,bench,coverage,mutants` passes on f3eb025 (run F6): 28 of 30 mutants in the general draw, 20 of 20 in the control draw, 100% of lines and 99.4% of branches.
 - On the clock-tree database of the earlier RTL, `signoff` passes size, structure, crossings, equiv, rtl and gatesim (L1, L2).
+- Both plan reviews are worked: R1 to R20 in [doc/design_review.rst](doc/design_review.rst), each with its test or run. R16 and R18 changed the RTL, R20 the clock tree and the SDC, and R15, R17 and R19 were already handled.
 - The specification ([doc/specification.rst](doc/specification.rst), [doc/interface.rst](doc/interface.rst), [doc/microarchitecture.rst](doc/microarchitecture.rst)), the review table with both plan reviews ([doc/design_review.rst](doc/design_review.rst)), the two Rumur protocol models ([doc/models.rst](doc/models.rst)), the floorplan and clocking ([doc/floorplan.rst](doc/floorplan.rst)), the integration notes ([doc/integration.rst](doc/integration.rst)), the RTL, the testbench, the constraints of both modes, and every flow stage from synthesis to GDS and the views are in place.
 
 Open, with no signoff/pending rows yet because the full run has not been made:
