@@ -46,9 +46,12 @@ Router markers by iteration:
    * - 5, 6
      - 31, 31
      - a few minutes each
-   * - 7 (stubborn tiles)
-     - not finished
-     - over 15 minutes
+   * - 7 to 12 (stubborn tiles)
+     - 22, 5, 10, 5, 5, 5
+     - 35 minutes for iteration 7, then a few minutes each
+   * - 13 to 23
+     - 5, 6, 3, 3, 3, 8, 2, 1, 1, 1, 1
+     - under a minute each
 
 .. code-block:: text
 
@@ -62,5 +65,5 @@ Router markers by iteration:
    Total number of vias = 727957.
 
 M3 carries a third of the wire, and after the second iteration its shorts were most of what was left; the third iteration cleared nearly all of them.
-The run was stopped in its seventh iteration, with 31 markers left, when the session ended; the router writes its database and its marker report (build/flow/5_2_route_drc.rpt) only at the end, so where the 31 lie is not known, and no routed database, GDS or sign-off run came of it.
-Each of the first three iterations took about an hour on 8 threads, so the next run of this stage is to use every core and to end at the iteration where the markers stop falling, with the last ones mended by an ECO stage.
+One marker stayed from iteration 20 on, and the router had some 40 of its 64 iterations left when the run was stopped at the end of the session (about three and a half hours after it started); the router writes its database and its marker report (build/flow/5_2_route_drc.rpt) only at the end, so where the last marker lies is not known, and no routed database, GDS or sign-off run came of it.
+Each of the first three iterations took about an hour on 8 threads, so the next run of this stage is to use every core and to end at about iteration 25, where the markers stopped falling, with what is left mended by an ECO stage on the routed database.

@@ -101,12 +101,12 @@ From C1 on, clocks are propagated through the built trees.
      - :doc:`g1_global_route`
    * - R1
      - 0cc6d46
-     - detailed route, stopped in iteration 7 of up to 64 at the end of the session
+     - detailed route, stopped in iteration 27 of up to 64 at the end of the session
      - -
      - -
      - -
      - 0
-     - router markers 26,428, 6,664, 5,863, 371, 72, 31 and 31 after iterations 0 to 6
+     - router markers 26,428, 6,664, 5,863, 371, 72 and 31 after iterations 0 to 5; 1 from iteration 20 on
      - 653,347 um of wire and 727,957 vias after iteration 0
      - :doc:`r1_detail_route`
    * - P3

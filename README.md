@@ -6,7 +6,7 @@ Misses and prefetches go to the L2, and the L2's 288-bit fill bus to the load-st
 The block is one flat level, `ifu`, on ASAP7 with M8 and M9 removed, at 850 MHz.
 
 It is **not signed off**.
-The block has been taken through the clock trees and global routing with every timing repair, and detailed routing of that database (run R1) came down to 31 router markers in its sixth iteration but had not ended when the session did, so the GDS, the hand-off views and the full `signoff run` are not made yet.
+The block has been taken through the clock trees and global routing with every timing repair, and detailed routing of that database (run R1) came down to one router marker by its twentieth iteration but had not reached its last iteration, which writes the database, when the session ended, so the GDS, the hand-off views and the full `signoff run` are not made yet.
 That layout is of the RTL as it stood at commit 876e8ba (last changed in 431bb25).
 The RTL now has the fixes of the second plan review (cd5ad5e), taken through placement and the clock trees once (runs P3 and C2), and the fix of R14 after them, which has not been synthesised yet.
 
@@ -27,7 +27,7 @@ The picture is run P2's placed database: the eight data macros along the north e
 | SLVT share | <= 25% of cells | 9.0% of 54,408 placed cells at f7f63be; not yet measured after routing | P4 |
 | Outline | 2:1, 46% starting utilization | 318.06 x 159.03 um; 46.0% at S1, 44.7% at P4 | S1, P4 |
 | Layers | M1 to M7 only | routing limited to M2 to M7; no GDS yet | R1 |
-| Routing | no overflow, no DRC | no overflow at global route (20.6% of resources); router markers 26,428, 6,664, 5,863, 371, 72, 31 and 31 after iterations 0 to 6, not finished | G1, R1 |
+| Routing | no overflow, no DRC | no overflow at global route (20.6% of resources); router markers 26,428, 6,664, 5,863, 371 and 72 after iterations 0 to 4, and 1 from iteration 20 on; not finished | G1, R1 |
 | Static IR drop | 3% per rail | 4.98% VDD, 3.60% VSS (estimate, default activity) | IR1 |
 | Port budgets, both modes | as locked | `signoff --early` passes sdc, constrained and exceptions | E3, f7f63be |
 | Scan, `shift` at 100 MHz | full scan, balanced chains | 7 `clk` chains of 1,342 or 1,343 and 1 `axi_clk` chain of 72; the shift simulation passes on the placed netlist | P2; `make check-scan` on 3_3_place |
@@ -47,7 +47,7 @@ Closed:
 Open, with no signoff/pending rows yet because the full run has not been made:
 - Detailed routing of G1's database (R1), then the GDS, the views and the full `signoff run` with the own checks (`make signoff`).
 - The layout is of the earlier RTL. On the current RTL, hold repair after the clock tree does not converge: it stopped at its limit of 10% of the instances (C2, -48.6 ps) and of 15% (C4, 9,456 buffers, -24.4 ps, TNS -0.79 ns). The cause is clock skew between branches of the `clk` tree: the tree builder puts six or seven delay buffers ahead of each small clock gate and none ahead of the large ones, and the small branches end 50 to 70 ps late. Three changes were tried and not kept: macro clocks higher in the tree (C3), the tree builder's balancing derate (C5, no effect), and taking out every second balancing buffer (C6, a third less hold before repair but -40.7 ps after it, mostly on scan steps between branches). The next change is to order each scan chain again after the tree by leaf buffer.
-- Detailed routing took about an hour an iteration on 8 threads for its first three iterations; it is to run on every core and end where the markers stop falling, with the last ones mended by an ECO stage.
+- Detailed routing took about an hour an iteration on 8 threads for its first three iterations, and one marker stayed from iteration 20 on; the stage is to run on every core and end at about iteration 25, with what is left mended by an ECO stage.
 - Setup at global route misses by 11.5 ps on west inputs into the G registers, which the tree clocks 47 ps ahead of the mean arrival that the port budgets count from.
 - Static IR drop over 3% in the estimate. The kit caps an M7 strap at 0.544 um, and each feed point lands on one strap.
 - The outline was sized at S1 for 32 entries, so placement starts at 44.5%; it is to be sized again at RTL freeze.
