@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 read_stage 3_3_place
 
 set block [ord::get_db_block]
@@ -195,7 +196,7 @@ report_clock_latency -clock axi_clk
 read_sdc $sdc_func
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -max_passes 5
-repair_timing -hold -hold_margin 10 -max_buffer_percent 15
+repair_hold 10 15
 detailed_placement
 check_placement -verbose
 

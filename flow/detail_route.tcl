@@ -32,9 +32,12 @@ foreach layer {M7 V9 Pad} {
 $router_via setDefault
 
 # M2 to M7 only, as read_stage sets the routing layers
+# The router runs on 14 of the 15 cores. Its first iterations took about an
+# hour each on 8 threads in R1, at a peak of 31 GB.
+set_thread_count 14
 # ASAP7 has no antenna rules, so the check after routing reports nothing to
 # repair.
-detailed_route -droute_end_iter 64 -output_drc $build/5_2_route_drc.rpt -verbose 1
+detailed_route -droute_end_iter 30 -output_drc $build/5_2_route_drc.rpt -verbose 1
 check_antennas
 global_connect
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 
 # shift mode alone
 # The functional SDC holds scan_en low, so the chains' SI paths were not
@@ -26,7 +27,7 @@ detailed_placement
 
 estimate_parasitics -placement
 report_worst_slack -min
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_hold 10 10
 detailed_placement
 check_placement -verbose
 

@@ -179,6 +179,66 @@ From C1 on, clocks are propagated through the built trees.
      - -
      - 9,456 hold buffers at the limit
      - :doc:`c2_second_rtl`
+   * - P5
+     - 3c7bf89
+     - placement from a clean build
+     - 0.000
+     - 0.00
+     - -0.016
+     - -
+     - -
+     - 22,298 um2, 45%
+     - :doc:`c7_delay_cells`
+   * - C7
+     - 3c7bf89 with flow/hold.tcl, on P5
+     - clock trees, hold repair with HB delay cells
+     - -0.0002
+     - -0.0002
+     - +0.0099
+     - -
+     - -
+     - 23,513 um2, 47%; 835 hold buffers
+     - :doc:`c7_delay_cells`
+   * - C8
+     - C7 with `-balance_levels`
+     - clock trees
+     - as C7
+     - as C7
+     - as C7
+     - -
+     - -
+     - as C7
+     - :doc:`c7_delay_cells`
+   * - C9
+     - C8 with `-no_insertion_delay`
+     - clock trees
+     - -0.063
+     - -0.45
+     - +0.0098
+     - -
+     - -
+     - 23,431 um2; 6,357 hold buffers
+     - :doc:`c7_delay_cells`
+   * - C10
+     - C7 with scan chains ordered again by leaf net
+     - clock trees
+     - +0.0002
+     - 0.00
+     - +0.0095
+     - -
+     - -
+     - 23,170 um2; 866 hold buffers
+     - :doc:`c7_delay_cells`
+   * - G2
+     - 3c7bf89 with flow/hold.tcl and M3 adjustment 0.45, on C7
+     - global route with repair
+     - +0.0006
+     - 0.00
+     - -0.0075
+     - none (21.6% used)
+     - -
+     - 764,073 um of global routes
+     - :doc:`c7_delay_cells`
 
 .. list-table:: Sign-off runs
    :header-rows: 1
