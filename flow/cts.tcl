@@ -116,6 +116,76 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 detailed_placement
 
+# balancing chain of the ungated tree
+# The tree builder delays the whole ungated register tree by a chain of
+# BUFx12 (delaybuf_*) to match the branches behind the clock gates, and
+# overshot in C7: registers on the ungated tree came 22 to 88 ps after the
+# mean of all registers, port registers among them more than 5% of the
+# period late. Buffers come out of that chain while the ungated registers'
+# mean lies more than half a buffer's delay after the overall mean.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc ungated_offset {} {
+    set ungated {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        set driver [driver_of [$clock_pin getNet]]
+        if {$driver ne "" && [string match clkbuf_*_clk_regs [$driver getName]]} {
+            dict set ungated [string map {\\ {}} [$inst getName]]/CLK 1
+        }
+    }
+    lassign [::clock_arrival::measure clk] name pins means
+    set mean [dict get $means slow]
+    set sum 0.0
+    set count 0
+    dict for {pin corners} $pins {
+        if {[dict exists $ungated [sta::get_full_name $pin]]} {
+            set sum [expr {$sum + [dict get $corners slow] - $mean}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "no register on the ungated tree"
+    }
+    return [expr {$sum / $count * 1e12}]
+}
+
+set chain {}
+set net [[[$block findInst clkbuf_0_clk_regs] findITerm A] getNet]
+while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+    }
+    if {[string match delaybuf_* [$driver getName]]} {
+        lappend chain [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+}
+estimate_parasitics -placement
+set offset [ungated_offset]
+set step 22.0
+while {[llength $chain] && $offset > $step / 2} {
+    set name [lindex $chain end]
+    set chain [lrange $chain 0 end-1]
+    remove_buffers $name
+    estimate_parasitics -placement
+    set before $offset
+    set offset [ungated_offset]
+    set step [expr {max(5.0, $before - $offset)}]
+    puts [format "balancing buffer %s out: ungated registers %.1f ps from the mean at SS, %.1f before" $name $offset $before]
+}
+
 # one insertion delay for both clocks
 # axi_clk is aligned with clk at the ports, and paths between the two are
 # timed as synchronous, so its much smaller tree is brought up to the

@@ -81,8 +81,28 @@ On C7's tree at SS (placement parasitics) most registers lie within 40 ps of the
    u_line_out.line_odd_valid    +56.7     leaf 47
    u_fill_pipe.fill_out[153]    +47.3     leaf 26 on clkbuf_3_3_0_clk_regs
 
-They hang on a few third-level buffers that each drive 14 to 16 leaf buffers spread over 100 um or more (clkbuf_3_4_0_clk_regs at x = 132 um drives leaves from x = 20 to 132 um), so every leaf on those nets is late.
-The fix is to split those nets by cloning their driver beside the far leaves, and is made on the routed database, since it touches a few clock nets only.
+Every leaf of the ungated register tree was late, by 22 to 88 ps, while the registers behind clock gates lay around the mean.
+The tree builder had put a chain of five BUFx12 (delaybuf_34 to delaybuf_38) ahead of the ungated tree to match the gated branches, and overshot.
+Splitting the most loaded third-level buffers, tried first on C7's database, moved no register by more than 2 ps, since the wire to a copy was as long as the one it replaced.
+
+C11: one balancing buffer out
+-----------------------------
+
+C11 is C7 with a step in flow/cts.tcl that takes buffers out of that chain while the ungated registers' mean lies more than half a buffer's delay after the overall mean.
+One came out:
+
+.. code-block:: text
+
+   balancing buffer delaybuf_34_clk out: ungated registers 2.1 ps from the mean at SS, 41.3 before
+   insertion at slow: clk 387.2 axi_clk 374.9 ps
+   insertion at fast: clk 226.1 axi_clk 225.3 ps
+   [INFO RSZ-0046] Found 6426 endpoints with hold violations.
+    final |     119 |    1035 |            0 |    +2.9% |  10.001 |   0.000 | u_line_out.line_even_data[154]$_SDFF_PN0_/D
+   worst slack max -0.24
+   worst slack min 9.64
+
+Every register now lies within 48.5 ps of the mean at SS (`u_ftq` from -23.7 to +48.5 ps, `u_line_gen.stall_q` +48.3 ps) and within 41.3 ps at FF, against 58.8 ps allowed, for 200 more hold buffers than C7.
+C11 replaced C7 for global and detailed routing.
 
 G2: global route of C7
 ----------------------
@@ -109,3 +129,19 @@ Repair inside the incremental route took setup to +0.6 ps (43 cells resized, 17 
    Design area 23624 um^2 48% utilization.
    worst slack max 0.59
    worst slack min -7.50
+
+G3: global route of C11
+-----------------------
+
+G3 is the same global-route stage on C11's database, after the shift-mode stage.
+The route has no overflow (21.5% of the resources, 760,743 um), and repair left both corners positive for the first time at this stage:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 306 endpoints with hold violations.
+    final |       0 |     273 |            0 |    +0.1% |   5.192 |   0.000 | u_bank_even.u_data_0.u_macro/wd_in[54]
+   Design area 23559 um^2 48% utilization.
+   worst slack max 0.59
+   worst slack min 5.19
+
+Detailed routing of G2 (run R2, 14 threads) was stopped in its first iteration, 25 minutes in, when G3 was ready; G3 went to detailed routing in its place.

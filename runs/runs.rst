@@ -239,6 +239,26 @@ From C1 on, clocks are propagated through the built trees.
      - -
      - 764,073 um of global routes
      - :doc:`c7_delay_cells`
+   * - C11
+     - 51bd28f with the balancing-chain step, on P5
+     - clock trees, one balancing buffer out
+     - -0.0002
+     - -0.0002
+     - +0.0096
+     - -
+     - -
+     - 23,438 um2, 47%; 1,035 hold buffers
+     - :doc:`c7_delay_cells`
+   * - G3
+     - as C11, on C11
+     - global route with repair
+     - +0.0006
+     - 0.00
+     - +0.0052
+     - none (21.5% used)
+     - -
+     - 23,559 um2, 48%
+     - :doc:`c7_delay_cells`
 
 .. list-table:: Sign-off runs
    :header-rows: 1
