@@ -1,8 +1,10 @@
+import os
 import re
 import sys
 import klayout.db as db
 
 platform, def_file, gds_file = sys.argv[1:4]
+platform = os.path.abspath(platform)
 top_name = "ifu"
 
 # the seven-layer technology: its layer map, and the LEFs by absolute path
@@ -20,15 +22,18 @@ lefdef.lef_files = [
     f"{platform}/lef/fakeram_256x128.lef",
     f"{platform}/lef/fakeram7_64x256.lef",
 ]
+# the options hand out copies, so the changed ones are put back
+options.lefdef_config = lefdef
 
 layout = db.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_name)
 
 # cell views from the kit's GDS in place of the LEF abstracts
-# Vias that the DEF brings keep their own cells.
+# Only the standard cells are cleared; vias keep their own cells, and the
+# macros, which have no GDS in the kit, are emptied to black boxes.
 for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+    if re.search(r"_ASAP7_75t_(L|R|SL)$", cell.name) or cell.name.startswith("fakeram"):
         cell.clear()
 for vt in ("L", "R", "SL"):
     layout.read(f"{platform}/gds/asap7sc7p5t_28_{vt}_220121a.gds")
