@@ -22,7 +22,7 @@ floorplan: $(FLOW)/2_5_pin_place.odb
 place: $(FLOW)/3_3_place.odb
 cts: $(FLOW)/4_1_cts.odb
 views: build/views/.built
-route: $(FLOW)/5_2_detail_route.odb
+route: $(FLOW)/5_3_eco.odb
 gds: $(FLOW)/6_final.gds
 ci-flow: check-flow
 
@@ -73,7 +73,9 @@ $(eval $(call stage,4_2_shift_hold,shift_hold,$(FLOW)/4_1_cts.odb flow/constrain
 $(eval $(call stage,5_1_global_route,global_route,$(FLOW)/4_2_shift_hold.odb flow/hold.tcl))
 $(eval $(call stage,5_2_detail_route,detail_route,$(FLOW)/5_1_global_route.odb))
 $(FLOW)/5_2_detail_route.def: $(FLOW)/5_2_detail_route.odb ;
-$(eval $(call stage,6_final,final,$(FLOW)/5_2_detail_route.odb $(FLOW)/5_2_detail_route.def))
+$(eval $(call stage,5_3_eco,eco,$(FLOW)/5_2_detail_route.odb $(FLOW)/5_2_detail_route.def flow/hold.tcl))
+$(FLOW)/5_3_eco.def: $(FLOW)/5_3_eco.odb ;
+$(eval $(call stage,6_final,final,$(FLOW)/5_3_eco.odb $(FLOW)/5_3_eco.def))
 
 # GDS on the seven-layer map, from the final DEF and the kit's cell GDS
 $(eval $(call stamp,gds,scripts/stream_gds.py $(FLOW)/6_final.odb))

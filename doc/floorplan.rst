@@ -81,17 +81,20 @@ Make reruns a stage only when the hash of one of its inputs changes (build/flow/
      - flow/place.tcl (port buffers, repair of slew and capacitance, detailed placement)
      - 3_3_place.odb
    * - `make cts`
-     - flow/cts.tcl (gate sizing, trees, macro clock buffers, `axi_clk` insertion, setup and hold repair in `func`)
+     - flow/cts.tcl (gate sizing, trees, macro clock buffers, balancing buffers of the ungated tree, `axi_clk` insertion, setup and hold repair in `func` with the HB delay cells of flow/hold.tcl)
      - 4_1_cts.odb
    * -
      - flow/shift_hold.tcl (scan enable and test mode trees, hold repair in `shift`)
      - 4_2_shift_hold.odb
    * - `make route`
-     - flow/global_route.tcl (global route, setup and hold repair on its parasitics, fill)
+     - flow/global_route.tcl (global route, setup and hold repair on its parasitics)
      - 5_1_global_route.odb
    * -
-     - flow/detail_route.tcl (M2 to M7)
-     - 5_2_detail_route.odb
+     - flow/detail_route.tcl (fill, M2 to M7, extracted parasitics)
+     - 5_2_detail_route.odb, .def, .spef
+   * -
+     - flow/eco.tcl (setup and hold repair on the extracted wires, routing of the touched nets and of the router's last markers)
+     - 5_3_eco.odb, .def
    * - `make gds`
      - flow/final.tcl, scripts/stream_gds.py
      - 6_final.odb, .def, .v and .gds

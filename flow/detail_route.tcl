@@ -43,3 +43,14 @@ global_connect
 
 write_stage 5_2_detail_route
 write_def $build/5_2_detail_route.def
+
+# parasitics of the routed wires, for the ECO stage
+# Extraction drops the router's patches from the database in memory, so it
+# comes after the database and the DEF are written.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_2_detail_route.spef
+set_propagated_clock [all_clocks]
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min

@@ -259,6 +259,36 @@ From C1 on, clocks are propagated through the built trees.
      - -
      - 23,559 um2, 48%
      - :doc:`c7_delay_cells`
+   * - R2
+     - 51bd28f, on G2
+     - detailed routing, stopped in iteration 0 for R3
+     - -
+     - -
+     - -
+     - -
+     - not finished
+     - -
+     - :doc:`c7_delay_cells`
+   * - R3
+     - 94345a5, on G3
+     - detailed routing, 30 iterations on 14 threads, 80 minutes
+     - +0.0094 (S1)
+     - 0.00 (S1)
+     - -0.0122 (S1, 4 endpoints)
+     - -
+     - 1 router marker; 0 in the DRC deck (S1)
+     - 642,529 um of wire, 654,393 vias
+     - :doc:`r3_detail_route`
+   * - E5
+     - working tree after 5bdd0d8
+     - ECO round on R3: three tries stopped by DRT-1231, the fourth not finished at S1
+     - +0.0076 (repair's own estimate)
+     - 0.00
+     - +0.0033 (repair's own estimate)
+     - -
+     - -
+     - 14 hold buffers
+     - :doc:`r3_detail_route`
 
 .. list-table:: Sign-off runs
    :header-rows: 1
@@ -315,3 +345,7 @@ From C1 on, clocks are propagated through the built trees.
      - working tree of fcfead4 with the port skew in the SDC, on P4's database
      - `--early`
      - PARTIAL with placement (taps), exceptions, constrained and sdc passing
+   * - S1
+     - 94345a5 with the final stage reading R3's DEF and the GDS streaming of 5bdd0d8, in a second checkout
+     - `signoff run signoff/ifu.toml`, in full, on R3
+     - FAIL: 23 pass; slack (hold at FF), clocks (slew at TT), electrical (4 slews), routing (the check's router stops on the LEF), record; lock N/A outside the project folder

@@ -22,7 +22,15 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
+    # With both corners loaded, one extraction annotates only one of them,
+    # so the parasitics go through a SPEF that each corner reads.
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    file mkdir $root/build/checks
+    set spef $root/build/checks/check_clocks.spef
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
     puts "parasitics: extracted from the routed wires"
 } else {
     set_wire_rc -clock -layer M5

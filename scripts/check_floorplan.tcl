@@ -323,7 +323,8 @@ set slvt 0
 set standard_cells 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![[$inst getMaster] isBlock] && ![string match TAPCELL* $master]} {
+    # fill and decaps are no logic, and go in after placement
+    if {![[$inst getMaster] isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
         incr standard_cells
         if {[string match *_ASAP7_75t_SL $master]} {
             incr slvt
@@ -393,19 +394,13 @@ foreach layer [$tech getLayers] {
         set past_m7 1
     }
 }
+# Signal wires are left to sign-off's routing check (top_layer), and
+# scripts/stream_gds.py refuses a GDS with shapes above M7.
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
             if {![$wire isVia] && [$wire getTechLayer] in $above} {
                 fail "supply wire of [$net getName] on [[$wire getTechLayer] getName]"
-            }
-        }
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [$shape getTechLayer] in $above} {
-                fail "wire of [$net getName] on [[$shape getTechLayer] getName]"
             }
         }
     }

@@ -1,11 +1,14 @@
+import os
 import sys
 import klayout.db as db
 import klayout.lay as lay
 
 platform, def_file, png_file = sys.argv[1:4]
+platform = os.path.abspath(platform)
 width = int(sys.argv[4]) if len(sys.argv) > 4 else 1200
 
-# lef views of the seven-layer platform, then the design
+# lef views of the seven-layer platform, by absolute path since KLayout
+# counts relative ones from the DEF's folder, then the design
 options = db.LoadLayoutOptions()
 lefdef = options.lefdef_config
 lefdef.read_lef_with_def = False
@@ -20,6 +23,8 @@ lefdef.lef_files = [
 ]
 lefdef.produce_cell_outlines = True
 lefdef.macro_resolution_mode = 1
+# the options hand out copies, so the changed ones are put back
+options.lefdef_config = lefdef
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -29,18 +34,15 @@ index = view.load_layout(def_file, options, True)
 view.max_hier()
 view.add_missing_layers()
 
-# cell and macro outlines, M5 and M6 wires, and M7, where the grid's top
-# straps run
-colours = {"M5": 0x60a060, "M6": 0x6080c0, "M7": 0xd04040}
+# M4 to M7: the macros' pins and obstructions on M4, the wires above the
+# cells, and the grid's straps; the cells' own outlines, fill included, would
+# cover the whole core
+colours = {"M4": 0xc0a060, "M5": 0x60a060, "M6": 0x6080c0, "M7": 0xd04040}
 for layer in view.each_layer():
     name = layer.source
     metal = name.split(" ")[0].split("/")[0].split(".")[0]
-    layer.visible = "OUTLINE" in name or metal in colours
-    if "OUTLINE" in name:
-        layer.frame_color = 0x404040
-        layer.fill_color = 0xb0c4de
-        layer.dither_pattern = 1
-    elif metal in colours:
+    layer.visible = metal in colours
+    if metal in colours:
         layer.frame_color = colours[metal]
         layer.fill_color = colours[metal]
         layer.dither_pattern = 0
