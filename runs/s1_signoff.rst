@@ -44,7 +44,8 @@ Clocks and electrical
    slew/func/SS           4 pins over; worst output11916/A 0.3377 ns (at most 0.32), u_fill_pipe.fill_out[159]$_DFF_P_/D 0.3334 ns (at most 0.32)
 
 The port registers sit within the 5% bar thanks to C11's balancing step, with 2.5 ps to spare on the same FTQ register that was 88 ps late in C7.
-The worst clock pin over 60 ps of slew lies behind the clock gate of FTQ entry 18; which leaf nets the other 74 pins share, and why they are slow, was not traced in this run.
+Of the 75 clock pins over 60 ps of slew, 73 are start-address registers of FTQ entries (`u_ftq.g_entry[*].start_q`) and 2 the `axi_rst_n` synchroniser (66.6 ps).
+The worst sits on a leaf net behind the clock gate of entry 18 that a BUFx12 drives with 10 loads, so the load alone does not explain the edge; the leaf's wire and input slew were not traced in this session.
 
 Layout checks
 -------------
@@ -67,4 +68,5 @@ Power on the workload was 70.7 mW (52.5 mW macros, 5.3 mW clock, 1.4 mW leakage)
 IR1's figure of 4.98% came from the project's own estimate (scripts/ir_estimate.tcl, default activity, 77.6 mW, on placement); sign-off's analysis replaces it.
 The routing check's opens, shorts, inside, platform and top-layer items pass; its rules item needs OpenROAD's router, which refuses a technology whose V9 has no via.
 
-Not run here: the hand-off views, and the ECO stage's result.
+After S1, flow/views.tcl wrote the hand-off views from the same final database in the same second checkout, one session a corner: ifu_slow.lib, ifu_typical.lib and ifu_fast.lib (2,736 pins each), ifu.lef (2,736 pins on M4 to M7), ifu.spef, ifu.v, ifu_func.sdc, pin_order.csv and ifu.gds.
+Not made here: the ECO stage's result and a sign-off run on it.

@@ -52,12 +52,12 @@ Closed:
 
 Open, each in [signoff/pending](signoff/pending):
 - Hold at FF: 4 endpoints in `func` (-12.2 ps, all into tag and data macro inputs) and 2 in `shift` (-4.4 ps). The ECO stage (flow/eco.tcl) repairs them on R3's extracted wires; its router stopped twice with DRT-1231 on one scan enable pin, and its third try had not finished when S1 was made.
-- Clock slew at TT: 99.8 ps at 75 clock pins against 60 ps, the worst behind the clock gate of FTQ entry 18; the leaf nets involved are still to be traced.
+- Clock slew at TT: 99.8 ps at 75 clock pins against 60 ps: 73 start-address registers of FTQ entries and the two `axi_rst_n` synchroniser stages (66.6 ps). The worst leaf is driven by a BUFx12 with 10 loads, so its wire and input slew are to be traced.
 - Four data pins over the 0.32 ns slew limit at SS (0.338 ns worst). The ECO stage's first try ran `repair_design`, which found and buffered six such nets; it was left out of the later tries while the router's stop was being traced, and is to go back in, since the stop came without it too.
 - The routing check's router stops with DRT-0233 because the seven-layer LEF keeps V9 and Pad with no via on V9; the flow's router gets a via of its own there. R3's own router report has one spacing marker on M3. The platform script is to drop V9 and Pad as well, which needs the whole flow again.
 - runs/signoff.csv: S1 was made without `--record`.
 - S1 ran from a second checkout outside the project folder (the flow of 94345a5 with the final stage reading R3's DEF), so its `lock` check reported N/A; `signoff lock` passes in this checkout.
-- The hand-off views (`make views`) have not been written from the routed database yet.
+- The hand-off views were written by flow/views.tcl from S1's database in the same second checkout (Liberty at SS, TT and FF, one session each, LEF, SPEF, netlist, SDC, pin order, GDS), but not yet by `make views` in this checkout, whose final stage now reads the ECO stage's DEF.
 - `make ci` took 43 minutes in a clean clone (run P2), against an aim of 20; timing-driven global placement takes about 30 of them.
 - Weaknesses not yet mended: mutant survivors 16 (an FTQ stage valid bit) and 19 (the even bank's replay-register reset) change no output value that the interface defines: 16 alters only `commit_info_1` and `tlb_*_req_vpn` while their valid bits are low, and 19's extra replay clears at the second reset edge, which every legal reset reaches; this rests on a side-by-side simulation of about 410,000 cycles each outside the bench, not on a proof. The pipeline model leaves out the second bank, the second set and the invalidate command, and does not model the refused beat's second request or the fault delivery of R18 (doc/models.rst).
 
