@@ -103,6 +103,7 @@ One came out:
 
 Every register now lies within 48.5 ps of the mean at SS (`u_ftq` from -23.7 to +48.5 ps, `u_line_gen.stall_q` +48.3 ps) and within 41.3 ps at FF, against 58.8 ps allowed, for 200 more hold buffers than C7.
 C11 replaced C7 for global and detailed routing.
+C11 and G3 ran in a second build folder with the same scripts, while R2 used the project's; their databases were then copied into build/flow with stamps of the same inputs' hashes, so that make continued from them.
 
 G2: global route of C7
 ----------------------

@@ -76,6 +76,17 @@ The first try stopped three minutes into the router's first iteration:
 
 Legalisation had moved cells beside the new buffers, so the stage now locks every unchanged cell around detailed placement; 44 nets were then left to route, and the same pin stopped the router again.
 A third try left out the slew repair (32 nets), with the same stop, so the cause is not this stage's edits: run again on R3's wires, the router finds no access point on that scan enable pin.
-The fourth try takes out the wires of every net on that register before routing.
+The fourth try takes out the wires of every net on that register before routing (its clock leaf, scan enable, data, scan input and output nets), and routed clean.
+The router went over the whole die again, 747 markers after the first iteration, then 721, 721, 6, 3 and 1, and none after its twentieth, in 47 minutes at a peak of 35.7 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 07:58:41, elapsed time = 00:47:06, memory = 33010.47 (MB), peak = 35698.62 (MB)
+   Total wire length = 642597 um.
+   Total number of vias = 654518.
+   Design area 23561 um^2 48% utilization.
+
+The slew repair that the first try ran is to go back in, since the stop came without it too; sign-off on this database is run S2.
 
 R3's own report after its extraction read -51.9 ps of hold; that session extracted once with both corners loaded, so its fast corner is not comparable, and the ECO's figures with one SPEF read for each corner are the ones that count.

@@ -280,14 +280,14 @@ From C1 on, clocks are propagated through the built trees.
      - 642,529 um of wire, 654,393 vias
      - :doc:`r3_detail_route`
    * - E5
-     - working tree after 5bdd0d8
-     - ECO round on R3: three tries stopped by DRT-1231, the fourth not finished at S1
+     - 3b62052, on R3
+     - ECO round: three tries stopped by DRT-1231, the fourth routed clean in 47 minutes
      - +0.0076 (repair's own estimate)
      - 0.00
      - +0.0033 (repair's own estimate)
      - -
-     - -
-     - 14 hold buffers
+     - 0 router markers
+     - 23,561 um2, 48%; 14 hold buffers; 642,597 um, 654,518 vias
      - :doc:`r3_detail_route`
 
 .. list-table:: Sign-off runs
@@ -349,3 +349,11 @@ From C1 on, clocks are propagated through the built trees.
      - 94345a5 with the final stage reading R3's DEF and the GDS streaming of 5bdd0d8, in a second checkout
      - `signoff run signoff/ifu.toml`, in full, on R3
      - FAIL: 23 pass; slack (hold at FF), clocks (slew at TT), electrical (4 slews), routing (the check's router stops on the LEF), record; lock N/A outside the project folder
+   * - S2
+     - 187c6da, on E5, with `--record`
+     - `signoff run signoff/ifu.toml`, in full
+     - FAIL only on three stale rows of signoff/pending (slack, record); open: clocks (slew at TT), electrical (4 slews), routing (the check's router stops on the LEF); 24 pass; setup +14.7 ps, hold +1.3 ps
+   * - S2b
+     - the same database, with those rows removed
+     - `--only slack,record`
+     - see :doc:`s2_signoff`
