@@ -356,4 +356,4 @@ From C1 on, clocks are propagated through the built trees.
    * - S2b
      - the same database, with those rows removed
      - `--only slack,record`
-     - see :doc:`s2_signoff`
+     - PARTIAL with slack (45 of 45) and record passing

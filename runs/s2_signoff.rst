@@ -72,4 +72,11 @@ Setup and hold are met in both modes at every corner; total negative slack is ze
 
 Own checks on the same database: `make check-scan` passes on 6_final.v (every chain shifts through), `make check-clocks` gives `axi_clk` minus `clk` of -12.1 ps at SS and -4.2 ps at FF, and `make check-final` passes with 8.0% SLVT of 64,172 cells.
 `make check-reset-x` passed on the synthesized netlist of this session.
-Not made on E5's database: the hand-off views by `make views`.
+S2b then read:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 152 s
+   PASS  record       4 of 4 items passed, 0 s
+
+`make views` then wrote the hand-off views from E5's final database, one session a corner: ifu_slow.lib, ifu_typical.lib and ifu_fast.lib (2,736 pins each), ifu.lef, ifu.spef, ifu.v, ifu_func.sdc, pin_order.csv and ifu.gds in build/views.

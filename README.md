@@ -45,7 +45,8 @@ Runs are recorded in [runs/](runs/runs.rst), with S1 and S2 in [runs/s1_signoff.
 
 Closed:
 - The full flow from synthesis to GDS on M1 to M7 (runs P5, C11, G3, R3, E5), with scan in both clock domains, clock trees with the macros on the register tree and the ungated tree brought to the mean, hold repair with the HB delay cells, and an ECO round on the routed wires.
-- `signoff run` in full on that layout (S2, recorded in runs/signoff.csv): 24 checks pass, among them lock, setup and hold in both modes at every corner, port skew, IR drop, power, DRC, LVS, equivalence, gate simulation, coverage (100% of lines, 99.4% of branches) and mutants (28 of 30, and 20 of 20 in control logic).
+- `signoff run` in full on that layout (S2, recorded in runs/signoff.csv; slack and record again as S2b once three stale pending rows were gone): 24 checks pass, among them lock, setup and hold in both modes at every corner, port skew, IR drop, power, DRC, LVS, equivalence, gate simulation, coverage (100% of lines, 99.4% of branches) and mutants (28 of 30, and 20 of 20 in control logic).
+- The hand-off views from E5's database by `make views`: Liberty at SS, TT and FF (one session a corner), LEF, SPEF, netlist, SDC, pin order and GDS.
 - The own checks on E5's database: scan shift through every chain on the routed netlist, clock insertion of both trees, and utilization, SLVT and the floorplan rules; the four-state reset run on the synthesized netlist.
 - Both plan reviews are worked: R1 to R20 in [doc/design_review.rst](doc/design_review.rst), each with its test or run.
 - The specification ([doc/specification.rst](doc/specification.rst), [doc/interface.rst](doc/interface.rst), [doc/microarchitecture.rst](doc/microarchitecture.rst)), the two Rumur protocol models ([doc/models.rst](doc/models.rst)), the floorplan and clocking ([doc/floorplan.rst](doc/floorplan.rst)) and the integration notes ([doc/integration.rst](doc/integration.rst)).
@@ -55,7 +56,6 @@ Open, each in [signoff/pending](signoff/pending) where `signoff` judges it:
 - Four data pins over the 0.32 ns slew limit at SS (0.338 ns worst). The ECO stage's first try ran `repair_design`, which found and buffered six such nets; it was left out of the later tries while the router's stop was being traced, and is to go back in, since the stop came without it too.
 - The routing check's rules item: its router stops with DRT-0233 because the seven-layer LEF keeps V9 and Pad with no via on V9, where the flow's own router is given a via of its own. The flow's router reports no marker after E5, and the DRC deck finds none. The platform script is to drop V9 and Pad as well, which needs the whole flow again.
 - The ECO stage names the one register whose pins the router found no access to on R3's wires (DRT-1231); a new routed database may need another.
-- The hand-off views: `make views` on E5's database, see the last S2 note in runs/s2_signoff.rst.
 - `make ci` took 43 minutes in a clean clone (run P2), against an aim of 20; timing-driven global placement takes about 30 of them.
 - Weaknesses not yet mended: mutant survivors 16 (an FTQ stage valid bit) and 19 (the even bank's replay-register reset) change no output value that the interface defines: 16 alters only `commit_info_1` and `tlb_*_req_vpn` while their valid bits are low, and 19's extra replay clears at the second reset edge, which every legal reset reaches; this rests on a side-by-side simulation of about 410,000 cycles each outside the bench, not on a proof. The pipeline model leaves out the second bank, the second set and the invalidate command, and does not model the refused beat's second request or the fault delivery of R18 (doc/models.rst).
 
