@@ -112,7 +112,11 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: ci ci-function ci-early model picture
 
-ci: ci-function ci-flow ci-early
+# The function checks run beside the flow, so CI waits for the longer of
+# the two and not their sum.
+ci:
+	$(MAKE) -j2 --output-sync=recurse ci-function ci-flow
+	$(MAKE) ci-early
 
 ci-function:
 	signoff run signoff/ifu.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -125,13 +129,17 @@ include scripts/own_checks.mk
 
 # clock insertion of both trees, and the floorplan, utilization and SLVT
 # checks again on the routed database
-.PHONY: check-clocks check-final signoff
+.PHONY: check-clocks check-final check-route signoff
 
 check-clocks: $(FLOW)/6_final.odb
 	$(OPENROAD) -log $(LOGS)/check_clocks.log scripts/check_clocks.tcl
 
 check-final: $(FLOW)/6_final.odb
 	PLACED_DB=$(FLOW)/6_final.odb $(OPENROAD) -log $(LOGS)/check_final.log scripts/check_floorplan.tcl
+
+# stands in for sign-off's rule check, which stops on the seven-layer LEF
+check-route: $(FLOW)/5_3_eco.odb
+	tclsh scripts/check_route.tcl $(FLOW)/5_3_eco_drc.rpt
 
 # the whole sign-off from a clean checkout: every stage to GDS, the views,
 # the command in full and the own checks, each run even when one before it
@@ -143,6 +151,7 @@ signoff: $(FLOW)/6_final.gds views
 	$(MAKE) check-reset-x || status=1; \
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) check-final || status=1; \
+	$(MAKE) check-route || status=1; \
 	exit $$status
 
 # protocol models, outside CI

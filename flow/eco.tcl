@@ -41,6 +41,88 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# clock nets that reach too far
+# Leaf nets of the FTQ entry clocks and one axi_clk net span 60 to 115 um
+# from a driver at one end, so their far registers saw clock edges of up to
+# 100 ps at typical (limit 60). Each such net gets a second driver of the
+# same cell on the same input, placed among the half of its sinks that lies
+# farther from the first along the net's longer side. The sinks keep the
+# same number of buffers to the root.
+set split_slew 50.0
+set split_count 0
+set split_nets {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [get_property $pin slew_max] <= $split_slew} {
+        continue
+    }
+    dict set split_nets [get_full_name $net] $net
+}
+foreach {name net} $split_nets {
+    set db_net [sta::sta_to_db_net $net]
+    set driver {}
+    set sinks {}
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    set driver_inst [$driver getInst]
+    set input [$driver_inst findITerm A]
+    if {[llength $sinks] < 2 || $input eq "NULL" || [$input getNet] eq "NULL"} {
+        error "clock net $name: no buffer to copy"
+    }
+    set input_net [$input getNet]
+
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set order {}
+    foreach iterm $sinks x $xs y $ys {
+        lappend order [list $iterm $x $y]
+    }
+    set order [lsort -integer -index $axis $order]
+    set half [expr {[llength $order] / 2}]
+    set low [lrange $order 0 [expr {$half - 1}]]
+    set high [lrange $order $half end]
+    set driver_coordinate [lindex [$driver_inst getLocation] [expr {$axis - 1}]]
+    set middle [lindex [lindex $order $half] $axis]
+    set far [expr {$driver_coordinate < $middle ? $high : $low}]
+
+    set master [$driver_inst getMaster]
+    set clone [odb::dbInst_create $block $master clock_split_$split_count]
+    set clone_net [odb::dbNet_create $block clock_split_net_$split_count]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect $input_net
+    [$clone findITerm Y] connect $clone_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+        lassign $entry iterm x y
+        $iterm disconnect
+        $iterm connect $clone_net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $far] - [$master getWidth] / 2}]
+    set y [expr {$sum_y / [llength $far] - [$master getHeight] / 2}]
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    puts "clock net $name: [llength $far] of [llength $sinks] sinks moved to clock_split_$split_count at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+    incr split_count
+}
+puts "$split_count clock nets split"
+
+repair_design
 repair_timing -setup -setup_margin 0 -max_passes 5
 repair_hold 3 2
 
