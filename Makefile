@@ -22,7 +22,7 @@ floorplan: $(FLOW)/2_5_pin_place.odb
 place: $(FLOW)/3_3_place.odb
 cts: $(FLOW)/4_1_cts.odb
 views: build/views/.built
-route: $(FLOW)/5_3_eco.odb
+route: $(FLOW)/5_4_eco.odb
 gds: $(FLOW)/6_final.gds
 ci-flow: check-flow
 
@@ -73,9 +73,18 @@ $(eval $(call stage,4_2_shift_hold,shift_hold,$(FLOW)/4_1_cts.odb flow/constrain
 $(eval $(call stage,5_1_global_route,global_route,$(FLOW)/4_2_shift_hold.odb flow/hold.tcl))
 $(eval $(call stage,5_2_detail_route,detail_route,$(FLOW)/5_1_global_route.odb))
 $(FLOW)/5_2_detail_route.def: $(FLOW)/5_2_detail_route.odb ;
-$(eval $(call stage,5_3_eco,eco,$(FLOW)/5_2_detail_route.odb $(FLOW)/5_2_detail_route.def flow/hold.tcl))
-$(FLOW)/5_3_eco.def: $(FLOW)/5_3_eco.odb ;
-$(eval $(call stage,6_final,final,$(FLOW)/5_3_eco.odb $(FLOW)/5_3_eco.def))
+
+# ECO rounds, each on the routed wires of the stage before
+define eco_round
+$(eval $(call stamp,$(2),flow/eco.tcl $(STAGE_INPUTS) flow/hold.tcl $(FLOW)/$(1).odb $(FLOW)/$(1).def))
+$(FLOW)/$(2).odb: $(STAMPS)/$(2).sha256
+	@mkdir -p $(LOGS)
+	ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) -log $(LOGS)/$(2).log flow/eco.tcl
+$(FLOW)/$(2).def: $(FLOW)/$(2).odb ;
+endef
+$(eval $(call eco_round,5_2_detail_route,5_3_eco))
+$(eval $(call eco_round,5_3_eco,5_4_eco))
+$(eval $(call stage,6_final,final,$(FLOW)/5_4_eco.odb $(FLOW)/5_4_eco.def))
 
 # GDS on the seven-layer map, from the final DEF and the kit's cell GDS
 $(eval $(call stamp,gds,scripts/stream_gds.py $(FLOW)/6_final.odb))
@@ -138,8 +147,8 @@ check-final: $(FLOW)/6_final.odb
 	PLACED_DB=$(FLOW)/6_final.odb $(OPENROAD) -log $(LOGS)/check_final.log scripts/check_floorplan.tcl
 
 # stands in for sign-off's rule check, which stops on the seven-layer LEF
-check-route: $(FLOW)/5_3_eco.odb
-	tclsh scripts/check_route.tcl $(FLOW)/5_3_eco_drc.rpt
+check-route: $(FLOW)/5_4_eco.odb
+	tclsh scripts/check_route.tcl $(FLOW)/5_4_eco_drc.rpt
 
 # the whole sign-off from a clean checkout: every stage to GDS, the views,
 # the command in full and the own checks, each run even when one before it

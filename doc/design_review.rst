@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements alone, by work
 Each finding below gives the failing case, its severity, the fix now in the specification, and the test or run that covers it.
 Bench cases are cases of the `review` run of tb/ifu_tb.sv, named by their printed label.
 Each was seen to fail once on a scratch copy of the RTL with its fix removed, as the second table records.
-R15 to R19 come from a second reading of the plan after the RTL was written. Each was tried on the RTL with a new bench case first, and R15, R17 and R19 turned out to be handled already.
+R15 to R20 come from a second reading of the plan after the RTL was written. R15 to R19 were each tried on the RTL with a new bench case first, and R15, R17 and R19 turned out to be handled already. R20 concerns the two clock trees and is measured on the routed block by `make check-clocks`.
 
 .. list-table::
    :header-rows: 1

@@ -1,16 +1,22 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] hold.tcl]
 set ::clock_tree_built 1
-read_stage 5_2_detail_route
+
+# one round, from the routed database before it
+# The first round starts from detailed routing and the second from the first,
+# so the second repairs on wires that the first routed.
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+read_stage $input
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
 # timing on the routed wires
-# The routing stage wrote their parasitics; extraction here would drop the
+# The stage before wrote their parasitics; extraction here would drop the
 # router's patches from the database that this stage writes.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_2_detail_route.spef
+    read_spef -corner $corner $build/$input.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -42,98 +48,168 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# clock nets that reach too far
-# Leaf nets of the FTQ entry clocks and one axi_clk net span 60 to 115 um
-# from a driver at one end, so their far registers saw clock edges of up to
-# 100 ps at typical (limit 60). Each such net gets a second driver of the
-# same cell on the same input, placed among the half of its sinks that lies
-# farther from the first along the net's longer side. The sinks keep the
-# same number of buffers to the root.
+# registers clocked late
+# Leaves 77 and 78 of the ungated tree hang on a level-3 net that also runs
+# 115 um west to four data-macro clock buffers, with edges of up to 170 ps at
+# their inputs, so the FTQ head and commit registers on them, which are port
+# registers, were clocked 55 to 60 ps after the mean at the slow corner
+# against a port skew limit of 58.8 ps. For each register clocked more than
+# late_margin after the mean of all clk registers, every net on its clock
+# path whose sink there sees an edge over split_slew is split below. The
+# arrivals are taken before any net changes, while every net has its
+# extracted wires.
+set late_margin 45.0
 set split_slew 50.0
-set split_count 0
-set split_nets {}
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+    if {"clk" ni [lmap clock [get_property $pin clocks] {get_property $clock name}]} {
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+        dict set arrivals [get_full_name $pin] $arrival
+    }
+}
+set clock_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+puts [format "clk registers clocked at %.1f ps on average at the slow corner" $clock_mean]
+set work {}
+dict for {name arrival} $arrivals {
+    if {$arrival <= $clock_mean + $late_margin} {
+        continue
+    }
+    puts [format "%s clocked %.1f ps after the mean" $name [expr {$arrival - $clock_mean}]]
+    set sink [get_pins $name]
+    while {1} {
+        set net [get_nets -quiet -of_objects $sink]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {$net eq "" || $driver eq ""} {
+            break
+        }
+        set input [get_pins -quiet [get_full_name [get_cells -of_objects $driver]]/A]
+        if {$input eq ""} {
+            break
+        }
+        set db_net [sta::sta_to_db_net $net]
+        if {[get_property $sink slew_max] > $split_slew && $db_net ni $work} {
+            lappend work $db_net
+        }
+        set sink $input
+    }
+}
+
+# clock nets that reach too far
+# Leaf nets of the FTQ entry clocks and one axi_clk net spanned 60 to 115 um
+# from a driver at one end, so their far registers saw clock edges of up to
+# 100 ps at typical (limit 60). The driver of such a net moves to the middle
+# of its sinks. Where a sink is still more than split_reach from that middle,
+# the sinks are halved along the net's longer side and the far half gets a
+# second driver of the same cell on the same input, placed in its middle, and
+# each half is judged again. Every sink keeps the same number of buffers to
+# the root.
+set split_reach 30000
+set split_count [llength [get_cells -quiet clock_split_*]]
 foreach pin [get_pins -hierarchical */CLK] {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq "" || [get_property $pin slew_max] <= $split_slew} {
         continue
     }
-    dict set split_nets [get_full_name $net] $net
-}
-foreach {name net} $split_nets {
     set db_net [sta::sta_to_db_net $net]
-    set driver {}
-    set sinks {}
-    foreach iterm [$db_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } else {
-            lappend sinks $iterm
-        }
+    if {$db_net ni $work} {
+        lappend work $db_net
     }
-    set driver_inst [$driver getInst]
-    set input [$driver_inst findITerm A]
-    if {[llength $sinks] < 2 || $input eq "NULL" || [$input getNet] eq "NULL"} {
-        error "clock net $name: no buffer to copy"
-    }
-    set input_net [$input getNet]
+}
+puts "[llength $work] clock nets with edges over $split_slew ps at the slow corner"
 
-    set xs {}
-    set ys {}
-    foreach iterm $sinks {
+proc sink_places {net} {
+    set driver NULL
+    set places {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
         set box [[$iterm getInst] getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend places [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
+    return [list $driver $places]
+}
+
+proc middle_of {places} {
+    set sum_x 0
+    set sum_y 0
+    foreach place $places {
+        incr sum_x [lindex $place 1]
+        incr sum_y [lindex $place 2]
+    }
+    return [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+}
+
+set split_placed {}
+proc place_at_middle {inst places} {
+    lappend ::split_placed [$inst getName]
+    lassign [middle_of $places] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+while {[llength $work]} {
+    set work [lassign $work net]
+    lassign [sink_places $net] driver places
+    if {$driver eq "NULL" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+        error "clock net [$net getName]: no buffer to copy"
+    }
+    lassign [middle_of $places] middle_x middle_y
+    set reach 0
+    foreach place $places {
+        lassign $place iterm x y
+        set reach [expr {max($reach, abs($x - $middle_x) + abs($y - $middle_y))}]
+    }
+    if {$reach <= $split_reach || [llength $places] < 2} {
+        place_at_middle $driver $places
+        puts "clock net [$net getName]: [llength $places] sinks within [expr {$reach / 1000.0}] um of [$driver getName]"
+        continue
+    }
+
+    set xs [lmap place $places {lindex $place 1}]
+    set ys [lmap place $places {lindex $place 2}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set order {}
-    foreach iterm $sinks x $xs y $ys {
-        lappend order [list $iterm $x $y]
-    }
-    set order [lsort -integer -index $axis $order]
-    set half [expr {[llength $order] / 2}]
-    set low [lrange $order 0 [expr {$half - 1}]]
-    set high [lrange $order $half end]
-    set driver_coordinate [lindex [$driver_inst getLocation] [expr {$axis - 1}]]
-    set middle [lindex [lindex $order $half] $axis]
-    set far [expr {$driver_coordinate < $middle ? $high : $low}]
+    set places [lsort -integer -index $axis $places]
+    set half [expr {[llength $places] / 2}]
+    set moved [lrange $places $half end]
 
-    set master [$driver_inst getMaster]
+    set master [$driver getMaster]
     set clone [odb::dbInst_create $block $master clock_split_$split_count]
     set clone_net [odb::dbNet_create $block clock_split_net_$split_count]
     $clone_net setSigType CLOCK
-    [$clone findITerm A] connect $input_net
+    [$clone findITerm A] connect [[$driver findITerm A] getNet]
     [$clone findITerm Y] connect $clone_net
-    set sum_x 0
-    set sum_y 0
-    foreach entry $far {
-        lassign $entry iterm x y
+    foreach place $moved {
+        set iterm [lindex $place 0]
         $iterm disconnect
         $iterm connect $clone_net
-        incr sum_x $x
-        incr sum_y $y
     }
-    set x [expr {$sum_x / [llength $far] - [$master getWidth] / 2}]
-    set y [expr {$sum_y / [llength $far] - [$master getHeight] / 2}]
-    $clone setLocation $x $y
-    $clone setPlacementStatus PLACED
-    puts "clock net $name: [llength $far] of [llength $sinks] sinks moved to clock_split_$split_count at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+    place_at_middle $clone $moved
+    puts "clock net [$net getName]: [llength $moved] of [llength $places] sinks moved to clock_split_$split_count"
     incr split_count
+    lappend work $net $clone_net
 }
-puts "$split_count clock nets split"
+puts "$split_count clock nets split in all"
 
 repair_design
 repair_timing -setup -setup_margin 0 -max_passes 5
-repair_hold 3 2
+repair_hold 5 2
 
 # only new and resized cells move
 # A register that legalisation had moved beside a new buffer lost every
 # access point to its scan enable pin (DRT-1231) in the first try of this
-# stage, so every cell that is unchanged stays where it was routed.
+# stage, so every cell that is unchanged stays where it was routed. Clock
+# drivers moved to the middle of their sinks are legalised too.
 set locked {}
 dict for {name master} $masters {
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master || $name in $split_placed} {
         continue
     }
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -194,14 +270,15 @@ foreach name $blocked_cells {
 }
 
 set_thread_count 14
-detailed_route -droute_end_iter 30 -output_drc $build/5_3_eco_drc.rpt -verbose 1
+detailed_route -droute_end_iter 30 -output_drc $build/${output}_drc.rpt -verbose 1
 global_connect
 
-write_stage 5_3_eco
-write_def $build/5_3_eco.def
+write_stage $output
+write_def $build/$output.def
 
-# figures after the round, once the database is written
+# parasitics for the next round, once the database is written
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/$output.spef
 report_design_area
 report_tns
 report_wns
