@@ -116,7 +116,7 @@ R15 to R20 come from a second reading of the plan after the RTL was written. R15
      - The plan has the clock ports arrive aligned and the chip balance the trees by their insertion delays. If the `clk` tree takes 150 ps and the `axi_clk` tree 80 ps, block sign-off gives paths from `axi_clk` to `clk` 70 ps of setup that the chip then takes away when it delays `axi_clk` to align the registers, and the block's timing model hides those paths from chip timing
      - Medium
      - Both trees end at one mean insertion delay inside the block, within 30 ps at every corner (buffers at the `axi_clk` root), the ports must arrive within 30 ps of each other, and those 30 ps are added to the uncertainty of every path between the clocks
-     - `make check-clocks` (9.0 ps at SS and 11.3 ps at FF in C1; -198.1 ps with the root buffers bypassed); `signoff --early` with the SDC (E4)
+     - `make check-clocks` (-9.1 ps at SS and -3.6 ps at FF on E7; -198.1 ps on C1 with the root buffers bypassed); `signoff --early` with the SDC (E4)
 
 .. list-table:: Fixes removed in scratch copies
    :header-rows: 1

@@ -93,8 +93,11 @@ Make reruns a stage only when the hash of one of its inputs changes (build/flow/
      - flow/detail_route.tcl (fill, M2 to M7, extracted parasitics)
      - 5_2_detail_route.odb, .def, .spef
    * -
-     - flow/eco.tcl (setup and hold repair on the extracted wires, routing of the touched nets and of the router's last markers)
-     - 5_3_eco.odb, .def
+     - flow/eco.tcl, first round (clock nets split where their sinks see slow edges, slew, setup and hold repair on the extracted wires, routing of the touched nets)
+     - 5_3_eco.odb, .def, .spef
+   * -
+     - flow/eco.tcl, second round, on the first round's wires
+     - 5_4_eco.odb, .def, .spef
    * - `make gds`
      - flow/final.tcl, scripts/stream_gds.py
      - 6_final.odb, .def, .v and .gds

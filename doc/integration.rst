@@ -37,20 +37,23 @@ Clocks
 Both clock ports must arrive with rising edges aligned, within 30 ps, `axi_clk` being `clk` divided by two; the block's constraints add those 30 ps to the uncertainty of paths between the two clocks.
 Inside the block both trees end at the same mean insertion delay, within 30 ps at every corner (scripts/check_clocks.tcl), so the chip balances the two ports as one.
 
-.. list-table:: Mean insertion delay at the registers (run C1, placement parasitics)
+.. list-table:: Mean clock arrival at the port registers (sign-off run S4, routed and extracted)
    :header-rows: 1
 
    * - Corner
      - `clk` (ps)
      - `axi_clk` (ps)
    * - SS
-     - 435.1
-     - 444.1
+     - 352.0
+     - 348.5
+   * - TT
+     - 261.3
+     - 260.1
    * - FF
-     - 254.9
-     - 266.2
+     - 209.9
+     - 209.3
 
-These figures are the clock tree stage's, on placement estimates; `make check-clocks` prints them again on the routed database with extracted parasitics, and the timing models carry the routed values.
+`make check-clocks` prints the mean over all registers of each tree for the same database, and the timing models carry the routed values.
 
 The port budgets of the specification count from the mean arrival of the clock at the block's registers, so the neighbours' budgets are the complement of those in doc/interface.rst against the same point.
 

@@ -289,6 +289,26 @@ From C1 on, clocks are propagated through the built trees.
      - 0 router markers
      - 23,561 um2, 48%; 14 hold buffers; 642,597 um, 654,518 vias
      - :doc:`r3_detail_route`
+   * - E6
+     - 5484365, on R3
+     - ECO round with a first clock split: 24 nets split, 6 slew misses buffered, 85 hold buffers
+     - +0.0156 (S3)
+     - 0.00 (S3)
+     - -0.0050 (S3, SS; -0.0005 at FF)
+     - -
+     - 0 router markers
+     - 642,559 um, 656,402 vias
+     - :doc:`e7_clock_rounds`
+   * - E7
+     - c7865d9, on R3
+     - two ECO rounds (5_3_eco, 5_4_eco) with the recursive clock split: 26 nets split, 124 hold buffers, 45 and 40 minutes
+     - +0.0084 (S4)
+     - 0.00 (S4)
+     - +0.0026 (S4)
+     - -
+     - 0 router markers after each round; 0 in the DRC deck (S4)
+     - 23,578 um2, 47.6%; 642,733 um, 656,604 vias
+     - :doc:`e7_clock_rounds`
 
 .. list-table:: Sign-off runs
    :header-rows: 1
@@ -357,3 +377,15 @@ From C1 on, clocks are propagated through the built trees.
      - the same database, with those rows removed
      - `--only slack,record`
      - PARTIAL with slack (45 of 45) and record passing
+   * - CI2
+     - 5484365, a clean clone with an empty HOME
+     - .ci/run (`make ci`, function checks beside the flow)
+     - pass in 1,433 s, while E7's first round ran beside it
+   * - S3
+     - 5484365, on E6
+     - `--only slack,clocks,electrical,routing`
+     - FAIL: hold -5.0 ps at SS and -0.5 ps at FF, clock slew 111.8 ps at 15 pins, port skew 59.1 ps against 58.8; electrical passes; routing open on its tool row
+   * - S4
+     - c7865d9, on E7, with `--record`
+     - `signoff run signoff/ifu.toml`, in full
+     - OPEN: 27 pass, routing open only on its tool row (the check's router stops on the LEF); setup +8.4 ps, hold +2.6 ps, clock slew 43.2 ps, port skew 43.9 ps

@@ -1,16 +1,16 @@
 name,figure,value
 ifu,bench_line_bytes_per_cycle,128
 ifu,bench_redirect_to_line_cycles,4
-ifu,cell_area_um2,9038.11
+ifu,cell_area_um2,9055.81
 ifu,core_area_um2,49555.2
 ifu,die_area_um2,50581.1
 ifu,excepted_endpoints,12
 ifu,exceptions,8
-ifu,hold_slack_ns,0.001335
+ifu,hold_slack_ns,0.002619
 ifu,max_delays_ns,3.528
 ifu,period_ns,1.176
-ifu,power_mw,70.7348
-ifu,setup_slack_ns,0.014701
+ifu,power_mw,70.7862
+ifu,setup_slack_ns,0.008395
 ifu,synth_cells,56162
 ifu,timed_endpoints,44954
-ifu,wire_length_um,642597
+ifu,wire_length_um,642733
