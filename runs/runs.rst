@@ -381,6 +381,10 @@ From C1 on, clocks are propagated through the built trees.
      - 5484365, a clean clone with an empty HOME
      - .ci/run (`make ci`, function checks beside the flow)
      - pass in 1,433 s, while E7's first round ran beside it
+   * - CI3
+     - 9de1427, a clean clone with an empty HOME
+     - .ci/run
+     - pass in 1,898 s with nothing else running; synthesis 2 minutes, global placement 19
    * - S3
      - 5484365, on E6
      - `--only slack,clocks,electrical,routing`

@@ -58,7 +58,7 @@ Open, each in [signoff/pending](signoff/pending) where `signoff` judges it:
 - `make signoff` has not run end to end from a clean checkout. The stages of E7 ran through make in this checkout, C11 and G3 built in a second folder and copied in with their stamps.
 - Synthesis is not reproducible bit for bit: two runs of `make synth` in one clean clone gave netlists that differ in the order of the 518 BUFx2 cells on assigned nets and in the name each one drives (870 of 366,073 lines). The design is the same, but a rebuild from committed files starts the later stages from another netlist, so its figures can differ from those above.
 - The ECO stage names the one register whose pins the router found no access to on R3's wires (DRT-1231); a new routed database may need another.
-- `make ci` took 1,433 s (24 minutes) in a clean clone with an empty HOME (run CI2, function checks beside the flow), against an aim of 20; the flow to global placement takes most of it.
+- `make ci` takes 24 to 32 minutes in a clean clone with an empty HOME (1,433 s in run CI2 and 1,898 s in CI3, with the function checks beside the flow), against an aim of 20. Timing-driven global placement took 19 minutes of CI3.
 - Weaknesses not yet mended: mutant survivors 16 (an FTQ stage valid bit) and 19 (the even bank's replay-register reset) change no output value that the interface defines: 16 alters only `commit_info_1` and `tlb_*_req_vpn` while their valid bits are low, and 19's extra replay clears at the second reset edge, which every legal reset reaches; this rests on a side-by-side simulation of about 410,000 cycles each outside the bench, not on a proof. The pipeline model leaves out the second bank, the second set and the invalidate command, and does not model the refused beat's second request or the fault delivery of R18 (doc/models.rst). The same-cycle group rule of R19 is therefore checked by its bench case only.
 
 Own checks, beside `signoff` (`make signoff` runs them all): `make check-scan` (shift through every chain on the routed netlist), `make check-reset-x` (four-state Icarus run on the synthesized netlist: no control output unknown after either reset), `make check-clocks` (insertion delay of both trees within 30 ps at every corner), `make check-final` (utilization, SLVT share, macros, pins, chains and layers on the routed database), and `make check-route` (no marker in the detailed router's report of the last ECO round, in place of the routing check's rule item). Skew at the port registers is measured by `signoff` itself (`clocks`), so no own script repeats it. Flat timing across a hierarchy does not apply: the block is one flat level. Each own check was seen to fail once on a bad input made by a script in tests/cases/bad_inputs: the scan simulation on a netlist with one scan enable tied low (`FAIL chain 3: 123 of 256 bits wrong after 1343 shifts`) and the chain tracer on one with a register left off its chain, the reset run on a netlist whose `bp_ready` register loads X during reset (`FAIL 170.0 ns, both released, cycle 1: bp_ready = 0000000x`), and the clock check on C1's database with the `axi_clk` root buffers bypassed (`FAIL slow: axi_clk minus clk mean insertion -198.1 ps (limit 30)`). check_floorplan.tcl fails on the placed database with one data macro turned to R0 (`FAIL macro u_bank_even.u_data_1.u_macro is R0, planned MX`). check_route.tcl fails on tests/cases/bad_inputs/router_marker.rpt, R3's report with its one marker (`FAIL 1 router markers`), on a missing report and on a line it cannot read. On the routed database the clock check first failed for a fault of its own (one extraction with both corners loaded annotated only one of them, 52.0 ps at SS); it now reads the parasitics once for each corner and agrees with sign-off within 7 ps.
