@@ -129,3 +129,6 @@ Not run: `make signoff` as one command from a clean checkout.
 A clean clone of 5484365 ran .ci/run with an empty HOME and passed in 1,433 s, then was stopped at the clock tree, since its detailed routing would have shared the 47 GB with E7's.
 Its synthesized netlist differed from this checkout's, and a second `make synth` in that clone differed from its first, in the same place: the order of the BUFx2 cells that synthesis puts on assigned nets, and which name each one drives (870 of 366,073 lines, with 518 such cells in every netlist).
 A stage is redone from committed files, but not bit for bit, so a clean run would start from an equal design with a different netlist.
+A second clean clone, of 9de1427, ran .ci/run (CI3) and then `make signoff` (CL1).
+From its own netlist and placement it reached global route with +0.3 ps of setup and +1.7 ps of hold on the flow's estimates, no overflow and 21.7% of the routing resources used, against +0.6 ps, +5.2 ps and 21.5% for G3; its clock-tree stage inserted 2,459 hold buffers where C11 inserted 1,035.
+Its detailed routing was stopped when the session ended, so the ECO rounds and the sign-off run of a clean checkout are still to be seen.

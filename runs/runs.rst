@@ -289,6 +289,16 @@ From C1 on, clocks are propagated through the built trees.
      - 0 router markers
      - 23,561 um2, 48%; 14 hold buffers; 642,597 um, 654,518 vias
      - :doc:`r3_detail_route`
+   * - CL1
+     - 9de1427, a clean clone, `make signoff` after CI3's placement
+     - clock tree and global route in 18 minutes; stopped in detailed routing at the session's end
+     - +0.0003 (global route's own estimate)
+     - 0.00
+     - +0.0017 (the same)
+     - none; 21.7% used
+     - -
+     - 2,459 hold buffers at the tree against C11's 1,035; 760,743 um of global route
+     - :doc:`e7_clock_rounds`
    * - E6
      - 5484365, on R3
      - ECO round with a first clock split: 24 nets split, 6 slew misses buffered, 85 hold buffers

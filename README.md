@@ -55,7 +55,7 @@ Closed:
 
 Open, each in [signoff/pending](signoff/pending) where `signoff` judges it:
 - The routing check's rule item (`tool:` row): its router stops with DRT-0233 because the seven-layer technology LEF keeps V9 and Pad with no via on V9. The specification builds that LEF by removing M8, M9, V7 and V8 and nothing else, so the LEF stays as it is; the flow's own router is given a via of its own there, which the final stage leaves out. `make check-route` stands in: it reads the detailed router's report of the last ECO round and passes with no marker (E7). Each full run tries the check again.
-- `make signoff` has not run end to end from a clean checkout. The stages of E7 ran through make in this checkout, C11 and G3 built in a second folder and copied in with their stamps.
+- `make signoff` has not run end to end from a clean checkout. The stages of E7 ran through make in this checkout, C11 and G3 built in a second folder and copied in with their stamps. A clean clone of 9de1427 (run CL1) reached global route with setup and hold met on the flow's estimates and no overflow, and was stopped in detailed routing at the end of the session.
 - Synthesis is not reproducible bit for bit: two runs of `make synth` in one clean clone gave netlists that differ in the order of the 518 BUFx2 cells on assigned nets and in the name each one drives (870 of 366,073 lines). The design is the same, but a rebuild from committed files starts the later stages from another netlist, so its figures can differ from those above.
 - The ECO stage names the one register whose pins the router found no access to on R3's wires (DRT-1231); a new routed database may need another.
 - `make ci` takes 24 to 32 minutes in a clean clone with an empty HOME (1,433 s in run CI2 and 1,898 s in CI3, with the function checks beside the flow), against an aim of 20. Timing-driven global placement took 19 minutes of CI3.
