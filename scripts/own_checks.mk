@@ -40,10 +40,12 @@ CELL_TEXT := $(addprefix $(CHECK_KIT)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201
 CELL_MODELS := $(foreach vt,L R SL,$(CHECKS)/cells/asap7_$(vt).v)
 MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv
 
+# check-scan-final builds these in a make of its own beside the other checks,
+# so each writer keeps its own temporary file.
 $(CHECKS)/cells/asap7_%.v: $(CELL_TEXT)
 	@mkdir -p $(@D)
-	cat $(CELL_TEXT) | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@.new
-	mv $@.new $@
+	cat $(CELL_TEXT) | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@.$$$$.new && \
+	    mv $@.$$$$.new $@
 
 # scan shift
 CHAIN_LEFS := $(addprefix $(CHECK_KIT)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
