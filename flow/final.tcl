@@ -7,7 +7,7 @@ foreach vt {L R SL} {
 }
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_64x256.lef
-read_def $build/5_4_eco.def
+read_def $build/5_5_port_clocks.def
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $platform/setRC.tcl
