@@ -17,6 +17,14 @@ set input 5_4_eco
 set output 5_5_port_clocks
 read_stage $input
 set_propagated_clock [all_clocks]
+
+# extracted wires, and placement estimates for the nets that change
+# With the parasitics read alone, a net that repair makes has none, and the
+# first run of this stage put HB4xp67 cells on bp_start_0[23] and [29] that
+# it read as short and that drive 11 fF of wire, 222 ps at SS in sign-off.
+# Estimates come first and the extracted wires replace them on every net
+# that they cover, so only changed nets keep an estimate.
+estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $build/$input.spef
 }
@@ -318,9 +326,10 @@ dict for {name _} $hold_buffers {
 }
 
 # repair with margins for the changed nets
-# Nets that this stage changes have no parasitics until they are routed, and
-# in CL3's second ECO round such nets read 13 ps of hold better than sign-off
-# found them, so both margins are wider than the ECO rounds'.
+# Nets that this stage changes have only placement estimates until they are
+# routed, and in CL3's second ECO round changed nets read 13 ps of hold
+# better than sign-off found them, so both margins are wider than the ECO
+# rounds'.
 repair_design
 repair_timing -setup -setup_margin 5 -max_passes 5
 repair_hold 8 2

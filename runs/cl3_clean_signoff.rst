@@ -45,9 +45,18 @@ Stages
    * - ECO round 1, second try (1cac658)
      - 50 min
      - The same repair as the first try, to the number (52 clock nets split, 96 setup endpoints, 292 hold buffers, 757 nets routed again), and 0 markers; 23,573 um2 (49%)
-   * - ECO round 2 (1cac658)
-     - started at 05:30
-     - On the first round's extracted wires, read one corner at a time: setup -11.44 ps, hold -27.74 ps, setup TNS -23.65 ps
+   * - ECO round 2 (1cac658, rerun from its start at 8f31f55)
+     - 41 min
+     - On the first round's extracted wires: setup -11.44 ps, hold -27.74 ps; 5 more clock nets split (57 in all), 9 setup endpoints repaired with 6 Vt swaps, 245 hold buffers, 515 nets routed again to 0 markers; 23,599 um2
+   * - Final, GDS, views (a9201fd)
+     - 6 min
+     - Pin orders equal to doc/pins, written from the first round's database (pins do not move after 2_5)
+   * - Sign-off S5 (a9201fd)
+     - 20 min
+     - FAIL on slack, clocks and electrical (below)
+   * - Port clocks, 5_5_port_clocks (39d9eec)
+     - 45 min
+     - 3 balancing buffers out, 4 buffers in, 170 hold buffers out and 591 in, 1,327 nets routed again to 0 markers
 
 The first ECO round's last lines, on its first try:
 
@@ -62,6 +71,90 @@ A test of the retry logic with a stand-in for `detailed_route` had not used the 
 1cac658 passes the command as a list.
 The stamps of every earlier stage still matched after the change, so `make signoff` went on from the first ECO round.
 
-The second round had not ended when this record was written.
-Still to run in CL3: the second ECO round, the final database and GDS, the views, `signoff run` in full and the own checks.
 At the end of the first round its own report, from one extraction with both corners loaded, read +1.14 ps of setup and +5.01 ps of hold, so that report is no guide; the second round's figures above are read per corner from the written parasitics.
+
+S5: the first sign-off run
+--------------------------
+
+`make signoff SIGNOFF_ARGS=--record` went on from the second round at a9201fd, and `signoff run` ended:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 177 s
+           fail slew/func/SS: 2 pins over; worst wire2472/A 0.36 ns (at most 0.32), hold19302/Y 0.3537 ns (at most 0.32)
+   FAIL  slack        40 of 45 items passed, 182 s
+           fail setup/func/SS: -0.11772 ns (at least 0), bp_start_0[23] to u_line_gen.g_even_line[52]$_SDFF_PN0_/D; 28 of 20729 endpoints miss, by 1.265 ns in all
+           fail hold/func/FF: -0.008517 ns (at least 0), u_ftq.g_entry[13].start_q[14]$_SDFF_PN0_/QN to u_ftq.g_entry[14].start_q[14]$_SDFF_PN0_/SI; 4 of 20727 endpoints miss, by 0.01397 ns in all
+   FAIL  clocks       14 of 16 items passed, 1172 s
+           fail port_skew/func/SS/clk: 0.08519 ns (at most 0.0588), u_line_gen.g_odd_line[52]$_SDFF_PN0_/CLK at 0.4543, mean 0.3691; 597 of 2462 port registers over
+           fail port_skew/func/TT/clk: 0.064198 ns (at most 0.0588), u_line_gen.g_odd_line[52]$_SDFF_PN0_/CLK at 0.3397, mean 0.2755; 208 of 2462 port registers over
+   SIGNOFF FAIL ifu (not signed off): 24 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+DRC, LVS, routing, IR drop, the bench, coverage and mutants passed, and so did every own check except `make check-reset-x`, which did not run (below).
+
+The three failures have one cause.
+The clock arrivals of the port registers at SS, read from the run's own timing files (sink lines of timing/func/SS/sta.tsv, against the mean of all 9,435 `clk` registers, 369.1 ps), fall into groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Arrival (ps)
+     - Clock path
+   * - `u_line_gen.g_even_line`, `g_odd_line`, `g_*_older`
+     - 128
+     - 446.7 to 454.3
+     - `delaybuf_28`, `delaybuf_29`, `clkbuf_leaf_19_clk`, `delaybuf_21`, `delaybuf_22`, then each group's clock gate
+   * - `u_bank_even.f2_frame`, `f2_tlb_*`
+     - 38
+     - 439.9 to 442.4
+     - the same, to the frame clock gate
+   * - `u_ftq.commit_info_0`, `commit_info_1`
+     - 128
+     - 432.3 to 434.7
+     - `delaybuf_28`, `delaybuf_29`, 100 um of wire to `delaybuf_27`, then the clock gate
+   * - `u_miss.fill_q_*`
+     - 303
+     - 290.3 to 305.7
+     - `max_length11987`, `clkbuf_leaf_18_clk`, then the fill clock gate
+   * - `u_miss.l2_req_*`
+     - 46
+     - 316.2 to 326.4
+     - within the limit by 6 ps
+
+The tree builder had put its balancing buffers (`delaybuf_*`) above the clock gates of the first three groups, and CTS's own balancing step in flow/cts.tcl takes them out only on the ungated tree.
+With their registers clocked 64 to 85 ps after the mean, the west inputs into the line registers needed up to 80 ps of hold delay, and the ECO rounds put HB4xp67 cells at the input ports, where each drives 15 fF of wire.
+Those cells are the two data slews over 0.32 ns, and with 230 to 260 ps of delay they cost the other registers on the same inputs their setup (`bp_start_0[23]`, 28 endpoints).
+The four hold misses on the FTQ scan inputs lie behind the entry clock nets that the second round split; the round repaired hold while those nets had no parasitics, and it read them 13 ps better than sign-off did.
+
+`make check-reset-x` did not run.
+`check-scan-final` builds the cell models in a make of its own beside the other checks, both makes wrote build/checks/cells/asap7_L.v.new at once, and the second `mv` found no file.
+9034e56 gives each writer its own temporary file.
+
+5_5_port_clocks
+---------------
+
+flow/port_clocks.tcl (39d9eec) is a stage after the second ECO round, on its extracted wires.
+It finds the port registers of `clk` by query (the fan-out of every data input and the fan-in of every data output), and moves each port register that lies more than 55 ps from the mean in the flow's own SS timing (about 9% above sign-off's, so about 50 ps in sign-off's) back towards it.
+Above a late register the lowest balancing buffer whose branch holds no macro comes out; above an early one, BUFx12 cells go in at the highest driver whose branch holds no register after the mean.
+The hold buffers ahead of every register that moved earlier come out, and repair runs with margins of 5 ps for setup and 8 ps for hold, wider than the ECO rounds', because the changed nets have no parasitics until they are routed.
+
+.. code-block:: text
+
+   9435 clk registers, mean arrival 402.2 ps at the slow corner
+   2454 port registers on clk
+   delaybuf_22_clk out (29.1 ps): 166 registers from 77.0 to 94.4 ps after the mean
+   delaybuf_27_clk out (55.0 ps): 128 registers from 68.6 to 71.3 ps after the mean
+   delaybuf_21_clk out (32.2 ps): 166 registers from 47.9 to 65.4 ps after the mean
+   3 buffers after u_miss.u_gate_fill_q.u_icg: 303 registers from 86.5 to 69.4 ps before the mean
+   1 buffers after clkbuf_leaf_16_clk: 142 registers from 59.8 to 24.1 ps before the mean
+   170 hold buffers ahead of registers that moved earlier taken out
+   [INFO RSZ-0032] Inserted 591 hold buffers.
+   1327 nets to route again
+
+The route ended with no marker after seven iterations.
+`remove_buffers` inside the incremental route stopped with GRT-0703 on the net that an earlier removal had merged, so the stage edits the database directly.
+The stage's route part repeats flow/eco.tcl's; the two are kept apart so that CL3's ECO rounds, whose stamps match, are not run again.
+
+@@S6@@
