@@ -106,6 +106,9 @@ Make reruns a stage only when the hash of one of its inputs changes (build/flow/
    * -
      - flow/eco.tcl, second round, on the first round's wires
      - 5_4_eco.odb, .def, .spef
+   * -
+     - flow/port_clocks.tcl (port registers brought back within the port skew limit, hold and setup repair, routing of the touched nets)
+     - 5_5_port_clocks.odb, .def, .spef
    * - `make gds`
      - flow/final.tcl, scripts/stream_gds.py
      - 6_final.odb, .def, .v and .gds
@@ -417,6 +420,13 @@ A macro's clock pin loads 25 fF, as much as fifty registers, so it is never adde
 `axi_clk` is aligned with `clk` at the ports and paths between the two are timed as synchronous, so both trees must end at the same insertion delay.
 The `axi_clk` tree is brought up to the mean insertion delay of `clk` at SS by BUFx8 buffers at its root, and scripts/check_clocks.tcl holds the two means within 30 ps of each other at every corner on the routed database.
 The integration notes give both insertion delays.
+
+The port budgets count from the mean arrival of `clk` at all its registers, and every port register must lie within 5% of the period (58.8 ps) of that mean.
+The tree builder balances the gated branches with chains of BUFx12 (`delaybuf_*`) above their clock gates, and cts.tcl trims that chain only on the ungated tree.
+In CL3 the chains above the gates of the line generator, the even bank's frame registers and the FTQ commit registers left 294 port registers up to 85 ps late, and the gated fill registers of the miss unit came up to 79 ps early (runs/cl3_clean_signoff.rst).
+flow/port_clocks.tcl therefore runs after the ECO rounds on their extracted wires.
+It takes out the lowest balancing buffer above a late port register whose branch holds no macro, puts BUFx12 cells in at the highest driver above an early one whose branch holds no register after the mean, and repeats while any port register lies more than 55 ps from the mean in the flow's own SS timing, which reads about 9% above sign-off's.
+The hold buffers ahead of the registers that move earlier are taken out before hold is repaired again.
 
 Scan
 ----

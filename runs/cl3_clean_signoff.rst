@@ -157,4 +157,23 @@ The route ended with no marker after seven iterations.
 `remove_buffers` inside the incremental route stopped with GRT-0703 on the net that an earlier removal had merged, so the stage edits the database directly.
 The stage's route part repeats flow/eco.tcl's; the two are kept apart so that CL3's ECO rounds, whose stamps match, are not run again.
 
-@@S6@@
+S6: sign-off after the first port-clock stage
+---------------------------------------------
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 207 s
+   FAIL  slack        42 of 45 items passed, 213 s
+           fail setup/func/SS: -0.14628 ns (at least 0), bp_start_0[23] to u_line_gen.g_even_line[52]$_SDFF_PN0_/D; 24 of 20729 endpoints miss, by 2.117 ns in all
+           fail hold/func/FF: -0.002063 ns (at least 0), u_ftq.g_entry[5].info_q[8]$_SDFF_PN0_/QN to u_bank_even.f2_row[85]$_SDFF_PN0_/SI; 1 of 20727 endpoints miss, by 0.002063 ns in all
+   PASS  clocks       16 of 16 items passed, 1359 s
+           port_skew/func/SS/clk 0.04793 ns (at most 0.0588), u_fill_pipe.fill_out[84]$_DFF_P_/CLK at 0.3228, mean 0.3707; 0 of 2462 port registers over
+   SIGNOFF FAIL ifu (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The port skew fell from 85.2 to 47.9 ps and the slews are gone, and every own check passed, `make check-reset-x` among them.
+All 24 setup misses start at `bp_start_0[23]` or `bp_start_0[29]` and end at even-bank line registers, and each path runs through a new HB4xp67 (`hold19859`, `hold19948`) at the input port with 222 ps of delay, since it drives 11 fF of wire to the buffer that fans the bit out.
+The stage had read only the extracted parasitics, so the output net of each new cell had none, and hold repair took the cell for a short one.
+f226f2e makes placement estimates first and reads the extracted parasitics over them, which gives the same slack on 5_4_eco's wires (-94.49 ps setup and -10.43 ps hold in the flow's own timing, both ways) and leaves an estimate on every changed net.
+The stage then ran again from 5_4_eco.
+
+@@S7@@
