@@ -18,13 +18,6 @@ set output 5_5_port_clocks
 read_stage $input
 set_propagated_clock [all_clocks]
 
-# extracted wires, and placement estimates for the nets that change
-# With the parasitics read alone, a net that repair makes has none, and the
-# first run of this stage put HB4xp67 cells on bp_start_0[23] and [29] that
-# it read as short and that drive 11 fF of wire, 222 ps at SS in sign-off.
-# Estimates come first and the extracted wires replace them on every net
-# that they cover, so only changed nets keep an estimate.
-estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $build/$input.spef
 }
@@ -172,11 +165,32 @@ proc span {registers} {
     return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+# a net whose pins change goes under a new name
+# The extracted parasitics are read again after the edits, and a net that
+# kept its name would get the wires of its old pins.
+set renewed 0
+proc renew {net} {
+    set type [$net getSigType]
+    set fresh [odb::dbNet_create [ord::get_db_block] port_clocks_net_$::renewed]
+    incr ::renewed
+    $fresh setSigType $type
+    foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $fresh
+    }
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    return $fresh
+}
+
 # a buffer out, its loads onto its input net
 # remove_buffers inside the incremental route stops with GRT-0703 on a net
 # that an earlier removal merged, so the database is edited directly.
 proc take_out {inst} {
-    set input [[$inst findITerm A] getNet]
+    set input [renew [[$inst findITerm A] getNet]]
     set output [[$inst findITerm Y] getNet]
     foreach iterm [$output getITerms] {
         if {[$iterm isInputSignal]} {
@@ -281,6 +295,7 @@ for {set round 0} {$round < 20} {incr round} {
     puts [format "%d buffers after %s: %d registers from %.1f to %.1f ps before the mean" $count [$driver getName] [llength $below] \
         [expr {$clock_mean - [lindex [span $below] 0]}] [expr {$clock_mean - [lindex [span $below] 1]}]]
     lassign [$driver getLocation] x y
+    set net [renew $net]
     for {set index 0} {$index < $count} {incr index} {
         set loads {}
         foreach iterm [$net getITerms] {
@@ -330,6 +345,19 @@ dict for {name _} $hold_buffers {
 # routed, and in CL3's second ECO round changed nets read 13 ps of hold
 # better than sign-off found them, so both margins are wider than the ECO
 # rounds'.
+# extracted wires, and placement estimates for the nets that changed
+# With the parasitics read alone, a net that repair makes has none, and the
+# first run of this stage put HB4xp67 cells on bp_start_0[23] and [29] that
+# it read as short and that drive 11 fF of wire, 222 ps at SS in sign-off.
+# Estimates come first and the extracted wires replace them on every net
+# that they cover, so changed and new nets keep an estimate.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/$input.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
 repair_design
 repair_timing -setup -setup_margin 5 -max_passes 5
 repair_hold 8 2
