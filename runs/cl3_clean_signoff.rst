@@ -173,7 +173,9 @@ S6: sign-off after the first port-clock stage
 The port skew fell from 85.2 to 47.9 ps and the slews are gone, and every own check passed, `make check-reset-x` among them.
 All 24 setup misses start at `bp_start_0[23]` or `bp_start_0[29]` and end at even-bank line registers, and each path runs through a new HB4xp67 (`hold19859`, `hold19948`) at the input port with 222 ps of delay, since it drives 11 fF of wire to the buffer that fans the bit out.
 The stage had read only the extracted parasitics, so the output net of each new cell had none, and hold repair took the cell for a short one.
-f226f2e makes placement estimates first and reads the extracted parasitics over them, which gives the same slack on 5_4_eco's wires (-94.49 ps setup and -10.43 ps hold in the flow's own timing, both ways) and leaves an estimate on every changed net.
-The stage then ran again from 5_4_eco.
+f226f2e made placement estimates first and read the extracted parasitics over them, which gives the same slack on 5_4_eco's wires (-94.49 ps setup and -10.43 ps hold in the flow's own timing, both ways).
+Its run stopped at the first repair with `[ERROR EST-0104] inconsistent parasitics state`, because the stage's edits came after the estimates and left the estimator with invalid nets.
+09aa591 makes the estimates after the edits, reads the extracted parasitics over them, and moves every net whose pins change to a new net, so that the old net's wires are not read onto it.
+A dry run of it on 5_4_eco reached repair without the error and took setup from -42.3 ps to +6.7 ps, and the stage then ran again from 5_4_eco.
 
 @@S7@@
