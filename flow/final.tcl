@@ -23,9 +23,12 @@ write_stage 6_final
 write_def $build/6_final.def
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/6_final.v
 
-# figures of the routed block, on the router's wires
+# figures of the routed block, on the last stage's extracted wires
 # Sign-off extracts the parasitics again; these are the flow's own.
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_5_port_clocks.spef
+}
 report_design_area
 report_tns
 report_wns
