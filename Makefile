@@ -22,7 +22,7 @@ floorplan: $(FLOW)/2_5_pin_place.odb
 place: $(FLOW)/3_3_place.odb
 cts: $(FLOW)/4_1_cts.odb
 views: build/views/.built
-route: $(FLOW)/5_5_port_clocks.odb
+route: $(FLOW)/5_6_close.odb
 gds: $(FLOW)/6_final.gds
 ci-flow: check-flow
 
@@ -86,7 +86,9 @@ $(eval $(call eco_round,5_2_detail_route,5_3_eco))
 $(eval $(call eco_round,5_3_eco,5_4_eco))
 $(eval $(call stage,5_5_port_clocks,port_clocks,$(FLOW)/5_4_eco.odb $(FLOW)/5_4_eco.def flow/hold.tcl))
 $(FLOW)/5_5_port_clocks.def: $(FLOW)/5_5_port_clocks.odb ;
-$(eval $(call stage,6_final,final,$(FLOW)/5_5_port_clocks.odb $(FLOW)/5_5_port_clocks.def))
+$(eval $(call stage,5_6_close,eco_close,$(FLOW)/5_5_port_clocks.odb $(FLOW)/5_5_port_clocks.def flow/hold.tcl))
+$(FLOW)/5_6_close.def: $(FLOW)/5_6_close.odb ;
+$(eval $(call stage,6_final,final,$(FLOW)/5_6_close.odb $(FLOW)/5_6_close.def))
 $(FLOW)/6_final.def $(FLOW)/6_final.v: $(FLOW)/6_final.odb ;
 
 # GDS on the seven-layer map, from the final DEF and the kit's cell GDS

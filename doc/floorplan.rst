@@ -109,6 +109,9 @@ Make reruns a stage only when the hash of one of its inputs changes (build/flow/
    * -
      - flow/port_clocks.tcl (port registers brought back within the port skew limit, hold and setup repair, routing of the touched nets)
      - 5_5_port_clocks.odb, .def, .spef
+   * -
+     - flow/eco_close.tcl (setup and hold repair on the port-clock stage's wires, routing of the touched nets)
+     - 5_6_close.odb, .def, .spef
    * - `make gds`
      - flow/final.tcl, scripts/stream_gds.py
      - 6_final.odb, .def, .v and .gds
