@@ -13,6 +13,19 @@ read_stage $input
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# port nets under their ports' names
+# 5_5_port_clocks moved 49 input ports whose hold buffers it took out onto
+# nets of new names, and write_verilog then leaves those ports unconnected,
+# so S7 found 104 registers that differ from the RTL. Renaming keeps every
+# wire.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getName] ne [$bterm getName]} {
+        puts "net [$net getName] renamed [$bterm getName]"
+        $net rename [$bterm getName]
+    }
+}
+
 proc net_shapes {} {
     set shapes {}
     foreach net [[ord::get_db_block] getNets] {
