@@ -178,4 +178,37 @@ Its run stopped at the first repair with `[ERROR EST-0104] inconsistent parasiti
 09aa591 makes the estimates after the edits, reads the extracted parasitics over them, and moves every net whose pins change to a new net, so that the old net's wires are not read onto it.
 A dry run of it on 5_4_eco reached repair without the error and took setup from -42.3 ps to +6.7 ps, and the stage then ran again from 5_4_eco.
 
-@@S7@@
+S7: sign-off after the second port-clock stage
+----------------------------------------------
+
+The stage ran again at 09aa591 with the placement estimates: 395 hold buffers, 1,744 nets routed again to 0 markers.
+The flow's own figures on its extracted wires (final.tcl of 4b44945, which now reads the last stage's parasitics with propagated clocks) were -31.7 ps of setup and -30.3 ps of hold.
+`signoff run` ended:
+
+.. code-block:: text
+
+   FAIL  structure    5 of 7 items passed, 58 s
+           fail unread_input: 49 unread inputs not listed under [[allow]] what = "unread_input": bp_start_0[20], bp_start_0[23], bp_start_0[29], bp_start_0[31], bp_start_0[39] and 44 more
+   FAIL  slack        38 of 45 items passed, 182 s
+           fail setup/func/SS: -0.023672 ns (at least 0), u_bank_even.f2_row[6]$_SDFF_PN0_/QN to u_line_gen.failed_pending$_SDFF_PN0_/D; 4 of 20729 endpoints miss, by 0.04493 ns in all
+           fail hold/func/FF: -0.028285 ns (at least 0), u_bank_even.f1_replay$_SDFF_PN0_/QN to u_bank_even.f2_tlb_miss$_SDFF_PP0_/D; 5 of 20727 endpoints miss, by 0.06342 ns in all
+   FAIL  equiv        5 of 6 items passed, 221 s
+           fail registers: 104 of 9508 registers' next states differ from the synthesised netlist: u_bank_even.f2_frame[0], u_bank_even.f2_frame[10], u_bank_even.f2_frame[13], u_bank_even.f2_frame[14], u_bank_even.f2_frame[15] and 99 more
+   PASS  clocks       16 of 16 items passed, 1112 s
+   SIGNOFF FAIL ifu (not signed off): 19 passed; failed: gatesim, equiv, rtl, structure, power, ir, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Gate simulation, the RTL comparison, power and IR drop failed on the same 49 ports: the netlist had them unconnected, so the workload stopped at cycle 80.
+The stage had moved each input port whose hold buffer it took out onto a net of a new name, and write_verilog writes a port only when its net has the port's name (the DEF had `- bp_start_0[23] + NET port_clocks_net_39`).
+The layout itself was whole: LVS, DRC and routing passed.
+Setup and hold missed on the registers whose clocks the stage had moved: with placement estimates on the changed clock nets, the stage read them 30 ps from where they came out once routed.
+One data slew read 0.3207 ns against 0.32.
+
+5_6_close
+---------
+
+flow/eco_close.tcl (6bae282, b9d07b8) is a last round on 5_5's extracted wires.
+It first gives each port's net the port's name again, which keeps every wire, and then repairs slew, setup (5 ps margin) and hold (8 ps margin) with placement estimates only on the nets that it changes, and routes them.
+The renaming belongs in flow/port_clocks.tcl, which should keep a port's net, and sits in the next stage so that CL3's 5_5 is not run again.
+A dry run on 5_5 found 9 setup endpoints (repaired with 9 Vt swaps and one clone, to +6.2 ps) and 23 hold endpoints (19 buffers, to +8.0 ps).
+
+@@S8@@
