@@ -370,14 +370,14 @@ From C1 on, clocks are propagated through the built trees.
      - `clk` insertion 441.4 ps at SS; 339 hold buffers at the tree
      - :doc:`rb1_rebuild`
    * - CL3
-     - 97a4054, a clean clone, `make signoff SIGNOFF_ARGS=--record`; from the first ECO round on, 1cac658
-     - first ECO round; its first try routed clean and stopped on its marker file name (ODB-0269), the second routed clean; the second round started
-     - +0.0005 (global route's repair), -0.0031 on the extracted wires before the ECO
+     - 97a4054, a clean clone, `make signoff SIGNOFF_ARGS=--record`; resumed from the first changed stage at 1cac658 (first ECO round), a9201fd (second round), 39d9eec, f226f2e and 09aa591 (port clocks), b9d07b8 (last repair round)
+     - GDS and views, and sign-off runs S5 to S8
+     - +0.0069 on the last round's extracted wires (flow's own)
      - 0.00
-     - +0.0052 (global route's repair), -0.0136 on the extracted wires before the ECO
-     - none after 3 extra iterations; 22.7% used
-     - 0 router markers after detailed route and after the first ECO round
-     - 23,573 um2, 49%; 6,544 hold buffers at the tree; 654,302 um, 663,241 vias after detailed route
+     - +0.0033 on the last round's extracted wires (flow's own)
+     - none after 3 extra iterations at global route; 22.7% used
+     - 0 router markers after detailed route and after each ECO round
+     - 23,663 um2, 49%; 655,886 um after the last round
      - :doc:`cl3_clean_signoff`
 
 .. list-table:: Sign-off runs
@@ -479,3 +479,23 @@ From C1 on, clocks are propagated through the built trees.
      - 1cac658, a clean clone with an empty HOME
      - .ci/run
      - pass in 1,908 s, beside CL3's first ECO round
+   * - CI7
+     - b9d07b8, a clean clone with an empty HOME
+     - .ci/run
+     - pass in 1,578 s, beside CL3's last repair round
+   * - S5
+     - a9201fd, CL3 after the second ECO round, with `--record`
+     - `signoff run signoff/ifu.toml`, in full
+     - FAIL: setup -117.7 ps (28 endpoints behind input hold buffers), hold -8.5 ps at FF, port skew 85.2 ps against 58.8 (597 port registers over), 2 data slews over 0.32 ns; 24 pass
+   * - S6
+     - 39d9eec, CL3 after the first port-clock stage, with `--record`
+     - `signoff run signoff/ifu.toml`, in full
+     - FAIL on slack only: setup -146.3 ps on 24 line registers behind two new HB4xp67 at input ports, hold -2.1 ps at FF; port skew 47.9 ps; 26 pass
+   * - S7
+     - 4b44945, CL3 after the second port-clock stage, with `--record`
+     - `signoff run signoff/ifu.toml`, in full
+     - FAIL: 49 input ports unconnected in the netlist (structure, equiv, rtl, gatesim, power, ir), setup -23.7 ps, hold -28.3 ps at FF, one slew 0.3207 ns; clocks pass; 19 pass
+   * - S8
+     - b9d07b8, CL3 after the last repair round, with `--record`
+     - `signoff run signoff/ifu.toml`, in full
+     - PASS: 27 pass; setup +1.6 ps at SS, hold +7.4 ps at FF in both modes, removal +1.8 ps (`shift`, FF, `rst_n` to the synchroniser), port skew 47.6 ps, clock slew 42.6 ps, IR drop 2.46%; every own check passes
