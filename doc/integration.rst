@@ -34,7 +34,7 @@ Both are on M5, 144 bits each side of the centre line with a 3 um gap at the cen
 scripts/check_floorplan.tcl fails when any bit pair is apart.
 The pin order for the neighbours' floorplans is kept in doc/pins, one file for each edge, as written by scripts/pin_order.tcl from the routed database.
 `make views` writes the files again to build/views/pins and stops when they differ from doc/pins.
-The files in doc/pins must come from the delivered database, so they are written again from the signed-off database before hand-off.
+The files in doc/pins were written from CL3's database, and the views of that run matched them.
 
 In the SDC files the port budgets count from the clock arrival at one register, named by `-reference_pin`, which is the register nearest the mean arrival at TT.
 
@@ -50,7 +50,7 @@ The tolerance is 10% of the port's path plus 5 ps, for the reasons given in the 
 
 The setup arcs of the model on `rst_n` and `axi_rst_n` do not match the block.
 The block bounds each reset wire by one period with the clock latency ignored (a max delay in ifu_func.sdc), and write_timing_model turns that bound into a setup check against the clock.
-The model therefore shows about one clock insertion delay more slack on these two pins than the block has (260 to 310 ps at SS on E7's database), so the timing model check lists them without comparing them.
+The model therefore shows about one clock insertion delay more slack on these two pins than the block has (260 to 310 ps at SS on E7's database, and not measured again since), so the timing model check lists them without comparing them.
 At the chip, the two reset wires must be timed against the block's own bound, not against the model.
 
 Timing models
@@ -69,21 +69,21 @@ Clocks
 The block's constraints add those 30 ps to the uncertainty of paths between the two clocks.
 Inside the block both trees end at the same mean insertion delay, within 30 ps at every corner (scripts/check_clocks.tcl), so the chip balances the two ports as one.
 
-.. list-table:: Mean clock arrival at the port registers (sign-off run S4, routed and extracted)
+.. list-table:: Mean clock arrival at the registers (sign-off run S8, routed and extracted)
    :header-rows: 1
 
    * - Corner
      - `clk` (ps)
      - `axi_clk` (ps)
    * - SS
-     - 352.0
-     - 348.5
+     - 370.5
+     - 380.9
    * - TT
-     - 261.3
-     - 260.1
+     - 276.5
+     - 283.0
    * - FF
-     - 209.9
-     - 209.3
+     - 223.1
+     - 227.4
 
 `make check-clocks` prints the mean over all registers of each tree for the same database, and the timing models carry the routed values.
 
@@ -97,8 +97,8 @@ Inside the block, flow/pdn.tcl draws rails on M1 and M2 along every row, north-s
 Every third M7 strap of a net runs under a feed column, and each feed point is an M7 pin on that strap.
 The reasons for the widths and pitches are in doc/floorplan.rst (Power grid).
 
-The tables below are written by `make grid-table GRID_RUN=S4` (scripts/grid_table.py) from the routed database build/flow/6_final.odb and from the output of sign-off run S4 on that database in build/signoff/full (report.json and the IR solver's files in ir/).
-Every figure in them is from S4, on E7's database, and the tables must be written again from the sign-off run of the database that is delivered.
+The tables below are written by `make grid-table GRID_RUN=S8` (scripts/grid_table.py) from the routed database build/flow/6_final.odb and from the output of sign-off run S8 on that database in build/signoff/full (report.json and the IR solver's files in ir/).
+Every figure in them is from S8, on the delivered database of run CL3.
 Coordinates are centres from the die's lower-left corner.
 
 .. include:: grid_feeds.rst
@@ -117,8 +117,8 @@ The current of a feed point is the sum over the resistors that have one end on M
 The window is needed because the solver places M7 nodes 0.64 um apart along a strap, which can miss a 0.544 um pin, so the source node of VDD 1 lies at y = 19.200 um, just south of its pin.
 Summing magnitudes is right only while every such resistor carries current away from the point, so the script fails unless each net's feed currents add up to the workload power over the supply within 1%.
 
-The drop is S4's static analysis with the workload's power at TT and ideal sources at the feed points, and both nets are within the specification's 3% (21 mV).
-VSS is the worse net, with 2.2 mV to spare at the west data macro, where its nearest column is 20 um further in than the VDD column.
+The drop is S8's static analysis with the workload's power at TT and ideal sources at the feed points, and both nets are within the specification's 3% (21 mV).
+VSS is the worse net, with 3.8 mV to spare at the west data macro (`u_bank_even.u_data_0`), where its nearest column is 20 um further in than the VDD column.
 The largest currents enter near the data macros, which draw the most per area.
 
 What the chip provides
@@ -138,7 +138,7 @@ Electromigration limits of the pins and straps, the drop at the SS and FF corner
 Power
 -----
 
-On the workload of the testbench, at TT with the extracted parasitics and the workload's own activity, the block draws 70.8 mW (S4, on E7's database), of which 52.5 mW is the macros, 5.3 mW the clock trees and 1.4 mW leakage.
+On the workload of the testbench, at TT with the extracted parasitics and the workload's own activity, the block draws 70.9 mW (S8, on CL3's database), of which 52.5 mW is the macros, 5.4 mW the clock trees and 1.4 mW leakage.
 The macro power adds the specification's 3 mW for each data macro and 2 mW for each tag macro, all reading every cycle, to their Liberty figures, and the macros have only a typical model, so the figure is an estimate.
 The grid's drop at that power is given under Power grid.
 
