@@ -211,4 +211,99 @@ It first gives each port's net the port's name again, which keeps every wire, an
 The renaming belongs in flow/port_clocks.tcl, which should keep a port's net, and sits in the next stage so that CL3's 5_5 is not run again.
 A dry run on 5_5 found 9 setup endpoints (repaired with 9 Vt swaps and one clone, to +6.2 ps) and 23 hold endpoints (19 buffers, to +8.0 ps).
 
-@@S8@@
+The round found 9 setup endpoints and 23 hold endpoints on the extracted wires, as the dry run did, and routed the changed nets to 0 markers in 38 minutes.
+On its own extraction the flow read +6.89 ps of setup and +3.33 ps of hold.
+
+S8: SIGNOFF PASS
+----------------
+
+`make signoff SIGNOFF_ARGS=--record` went on from 5_6_close at b9d07b8, and `signoff run` ended:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 182 s
+   PASS  slack        45 of 45 items passed, 188 s
+   PASS  clocks       16 of 16 items passed, 1186 s
+   SIGNOFF PASS ifu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Lock is not applicable in the clone, which has no locked copy beside it; the locked limits are included by signoff/ifu.toml and `signoff lock` passes in the project's own checkout.
+Every own check passed in the same make: `check-scan-final` (8 chains, 1,604 shift cycles), `check-reset-x`, `check-clocks` (`axi_clk` minus `clk` 5.4 ps at SS and 1.2 ps at FF), `check-final` (45.9% at the floorplan, SLVT 7.9% of 65,295 cells), `check-internal` (9 runs) and `check-views` (both SDC files, the abstract, and the three timing models with 0 ports outside the tolerance), and the pin orders of the views matched doc/pins.
+
+Worst paths of each mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slack (ps)
+     - Path
+     - Cause
+   * - Setup, `func`, SS
+     - +1.6
+     - `bp_end_0[1]` to `u_line_gen.g_even_line[57]`
+     - An enqueue at the pins goes straight to the line registers: the end-offset compare and a select that fans out through three buffers to 103 loads. The even line registers are clocked about 20 ps after the mean even after the port-clock stage
+   * - Setup, `func`, TT and FF
+     - +136.1 and +205.8
+     - `bp_end_0[2]` to `u_line_gen.g_even_line[27]`
+     - The same path
+   * - Setup, `shift`, SS, TT, FF
+     - +4,958, +5,231, +5,356
+     - `rst_n` into the FTQ entries
+     - Functional paths at the 10 ns shift clock
+   * - Hold, both modes, FF
+     - +7.4
+     - `u_ftq.g_entry[20].start_q[22]` to `u_ftq.g_entry[17].start_q[22]/SI`
+     - A scan step between neighbouring FTQ entries on different entry clocks, repaired to the 8 ps margin of the last round
+   * - Hold, both modes, TT
+     - +14.7
+     - `u_miss.g_buffer[0].g_slot[0].data_q[191]` to `u_miss.g_buffer[1].g_slot[1].data_q[85]/SI`
+     - A scan step in the fill buffer
+   * - Hold, both modes, SS
+     - +25.4
+     - `u_ftq.g_entry[4].start_q[13]` to `u_ftq.g_entry[10].start_q[45]/SI`
+     - A scan step between FTQ entries
+   * - Removal, `shift`, FF
+     - +1.8
+     - `rst_n` to `u_rst_sync.stages[0]`
+     - In `shift` the tester drives `rst_n` against the synchroniser's clock; its wire has no hold repair because it is a reset
+
+.. list-table:: S5 against S8
+   :header-rows: 1
+
+   * - Figure
+     - S5 (after the ECO rounds)
+     - S8 (after the port-clock stage and the last round)
+   * - Setup, `func` SS
+     - -117.7 ps, 28 endpoints
+     - +1.6 ps
+   * - Hold, FF
+     - -8.5 ps, 4 endpoints
+     - +7.4 ps
+   * - Port skew, `clk` at SS
+     - 85.2 ps, 597 of 2,462 port registers over 58.8
+     - 47.6 ps, none over
+   * - Data slew at SS
+     - 0.36 ns, 2 pins over 0.32
+     - 0.310 ns, none over
+   * - Clock slew at TT
+     - 42.6 ps
+     - 42.6 ps
+   * - IR drop
+     - 2.46%
+     - 2.46% (17.2 mV, VSS)
+   * - Power on the workload
+     - 70.9 mW
+     - 70.9 mW (estimate)
+   * - Placed cells, utilization
+     - 64,667, 49.0%
+     - 65,295, 49.1%
+   * - Wire, vias
+     - 655,071 um, 669,000
+     - 655,886 um, 671,724
+
+What was not run: an uninterrupted `make signoff` of b9d07b8 from an empty build folder.
+CL3 started at 97a4054 and was resumed at each later commit that changed a stage's script, from the first stage whose content stamp changed, so every stage of the signed database ran from the script that b9d07b8 holds.
+Synthesis and the stages through placement were shown to repeat byte for byte (runs/rb1_rebuild.rst); the stages after them were not run twice.
+The setup margin at SS is 1.6 ps and the shift-mode removal margin 1.8 ps, so a rebuild whose routing differs could miss by a few picoseconds.
+flow/port_clocks.tcl renames the nets of ports whose hold buffers it removes, and eco_close.tcl names them back; port_clocks.tcl and eco_close.tcl repeat the routing part of eco.tcl.
+Both belong in one ECO script, which needs the ECO rounds to run again.
