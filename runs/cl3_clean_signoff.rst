@@ -241,7 +241,7 @@ Worst paths of each mode and corner:
    * - Setup, `func`, SS
      - +1.6
      - `bp_end_0[1]` to `u_line_gen.g_even_line[57]`
-     - An enqueue at the pins goes straight to the line registers: the end-offset compare and a select that fans out through three buffers to 103 loads. The even line registers are clocked about 20 ps after the mean even after the port-clock stage
+     - An enqueue at the pins goes straight to the line registers: the end-offset compare and a select that fans out through three buffers to 103 loads. The even line registers are still clocked 20 to 30 ps after the mean after the port-clock stage
    * - Setup, `func`, TT and FF
      - +136.1 and +205.8
      - `bp_end_0[2]` to `u_line_gen.g_even_line[27]`
@@ -265,7 +265,7 @@ Worst paths of each mode and corner:
    * - Removal, `shift`, FF
      - +1.8
      - `rst_n` to `u_rst_sync.stages[0]`
-     - In `shift` the tester drives `rst_n` against the synchroniser's clock; its wire has no hold repair because it is a reset
+     - In `shift`, `test_mode` gives the tester `rst_n` directly, and the path runs from the pin to the synchroniser's first stage
 
 .. list-table:: S5 against S8
    :header-rows: 1
