@@ -499,3 +499,7 @@ From C1 on, clocks are propagated through the built trees.
      - b9d07b8, CL3 after the last repair round, with `--record`
      - `signoff run signoff/ifu.toml`, in full
      - PASS: 27 pass; setup +1.6 ps at SS, hold +7.4 ps at FF in both modes, removal +1.8 ps (`shift`, FF, `rst_n` to the synchroniser), port skew 47.6 ps, clock slew 42.6 ps, IR drop 2.46%; every own check passes
+   * - R1
+     - b9d07b8, CL3's database of S8, with S8's runs/signoff.csv
+     - `signoff run signoff/ifu.toml --release`
+     - PASS: 28 pass, the record among them; lock, frozen, antenna, rebuilt, levels and faults not applicable

@@ -1,0 +1,72 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of `ifu` is commit b9d07b8, tagged v1.0.
+It is the commit at which run S8 ended: `make signoff SIGNOFF_ARGS=--record` in a clean clone (CL3), every stage from synthesis to GDS with the two ECO rounds, the port-clock stage and the last repair round, the hand-off views, `signoff run signoff/ifu.toml` in full and every own check.
+CL3 started from 97a4054 and went on from the stage that each later commit changed, and at b9d07b8 the content stamp of every stage matches the committed files, so `make signoff` in a clone of that commit rebuilds the same stages.
+S8 ended SIGNOFF PASS with 27 checks passing and none open, and every own check passed in the same make.
+`signoff run signoff/ifu.toml --release` on that database (run R1) ended SIGNOFF PASS with 28 checks passing, the comparison with runs/signoff.csv among them, and nothing open.
+
+Delivered
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL, one module per file, with SRAMs, clock gates and synchronisers behind wrappers
+     - rtl/
+   * - Specification, interface, microarchitecture, floorplan and clocking, protocol models, plan review
+     - doc/
+   * - Testbench, reference model and the bound checks of `make check-internal`
+     - tb/
+   * - Constraints of both modes (`func`, `shift`)
+     - flow/constraints/
+   * - Synthesis, scan, floorplan, grid, placement, clock tree, routing, ECO and port-clock scripts
+     - flow/, scripts/
+   * - Sign-off configuration and the locked limits
+     - signoff/
+   * - Run records and the run table
+     - runs/
+   * - Pin orders of the four edges for the neighbours
+     - doc/pins/
+   * - Grid description with feed points and currents
+     - doc/integration.rst (Power grid), doc/grid_feeds.rst
+   * - GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes
+     - built by `make views` into build/views; nothing built is committed
+
+Rebuild and check
+~~~~~~~~~~~~~~~~~
+
+In a clean clone, with build/ a link to a folder with about 10 GB free:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_ARGS=--record
+
+Every stage is stamped by the content of its inputs, so a second `make signoff` redoes only what changed.
+Synthesis and every stage through placement give byte-identical results in any clone and environment (runs/rb1_rebuild.rst), and the later stages run at pinned thread counts.
+In CL3 the stages took about five hours on 15 cores: global placement 19 minutes, the clock trees 12, detailed routing 84 on 14 threads with 37 GB at its peak, the two ECO rounds, the port-clock stage and the last repair round 38 to 50 each, and the sign-off run about 22.
+`make ci` runs the checks of each landing in 26 to 32 minutes.
+
+Known limits
+~~~~~~~~~~~~
+
+* Timing at SS has 1.6 ps of setup margin (the enqueue bypass from `bp_end_0` into the even line registers), and the removal check of `rst_n` in `shift` at FF 1.8 ps. Hold is +7.4 ps at FF in both modes.
+* Paths through the SRAM macros, and the power figure (70.9 mW on the workload at TT, 52.5 mW of it in the macros), rest on the macros' typical-only models with a 10% derate, so they are estimates.
+* The timing models are optimistic on `rst_n` and `axi_rst_n` by about one insertion delay. Time those two wires against the block's own bound (doc/integration.rst).
+* The ASAP7 kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted no device, and DRC leaves 146,693 markers unjudged in 15 rules that stock blocks also break.
+* DRC ran the kit's deck on 103 of the die's 512 windows in S8 and in R1, as `signoff` draws them. The RTL comparison rests on 20,000 random cycles for 15 of 31,908 points (write-data bits of the odd tag macro), and equivalence holds `scan_en` and `test_mode` at 0; the scan chains are checked by `make check-scan`.
+* The stages after placement were not run twice, so a rebuild is expected to reproduce the design but not byte for byte. An uninterrupted `make signoff` of b9d07b8 has not been run; CL3 was resumed at each commit that changed a stage.
+* The L2 model shows that a fill with both an error and a refused beat is requested again, which costs a round trip, and the interface is silent on an error on the other beat of a request sent again (the RTL keeps it).
+* Mutants 16 and 19 survive sign-off's draw (28 of 30, above its bar) and are caught by the bound checks of `make check-internal`.
+
+Pending
+~~~~~~~
+
+signoff/pending is empty.
+The project's own open items are listed in the README: `make ci` at 26 to 32 minutes against an aim of 20, the renaming of port nets between flow/port_clocks.tcl and flow/eco_close.tcl and their copies of the routing part of flow/eco.tcl, and Rumur not installed by scripts/install_deps.sh.

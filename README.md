@@ -5,63 +5,62 @@ It queues fetch blocks from the branch predictor in a fetch target queue, reads 
 Misses and prefetches go to the L2, and the L2's 288-bit fill bus to the load-store unit passes through the block in one register stage.
 The block is one flat level, `ifu`, on ASAP7 with M8 and M9 removed, at 850 MHz.
 
-It is **not signed off**.
-The outline was fixed at RTL freeze (313.74 x 156.87 um, 45.9% at the floorplan), synthesis and placement now give byte-identical results in any clean clone, and the routing check reads the seven-layer stack, since the platform keeps the kit's V9 via on M7.
-Run CL3, `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 97a4054, has routed the block at the new outline with no router marker, finished the first of its two ECO rounds with none either, and had not finished the second when this README was written; the views, the sign-off run and the own checks are still to come.
-The last full sign-off run is S4 (commit c7865d9, on E7 at the first outline), which ended SIGNOFF OPEN with 27 checks passing and only the routing check's rule item open, on the `tool:` row that has since been removed (RT1).
-The RTL is that of commit f3eb025, and the figures below come from the runs that each row names.
+It is **signed off**: `make signoff SIGNOFF_ARGS=--record` in the clean clone CL3 ended SIGNOFF PASS (run S8, 27 checks passing, none open) with every own check passing, at commit b9d07b8, which is release 1.0 (tag v1.0, doc/release_notes.rst).
+CL3 started at 97a4054 and was resumed at each later commit that changed a stage's script, from the first stage whose content stamp changed; an uninterrupted `make signoff` of b9d07b8 has not been run (runs/cl3_clean_signoff.rst).
+The outline was fixed at RTL freeze (313.74 x 156.87 um, 45.9% at the floorplan), and the RTL is that of commit f3eb025.
+`signoff run signoff/ifu.toml --release` on the same database (run R1, in CL3 at b9d07b8 with S8's runs/signoff.csv) also ended SIGNOFF PASS, with 28 checks passing, the record among them; lock is not applicable in a clone without the locked copy beside it.
 
 ![Routed layout](doc/images/routed.png)
 
-The routed block of E7, drawn by `make picture` from its final DEF: the line bits (orange) rising from the eight data macros to the north pins, the fill pass-through (blue) crossing the centre column from south to north, the L2 fill data into the macros (green), the tag macros at the south centre with their registers and compare logic (teal), and the address select (purple).
+The routed block of run CL3, drawn by `make picture` from its final DEF: the line bits (orange) rising from the eight data macros to the north pins, the fill pass-through (blue) crossing the centre column from south to north, the L2 fill data into the macros (green), the tag macros at the south centre with their registers and compare logic (teal), and the address select (purple).
 
 ## Targets against results
 
-Rows marked S4 are the full sign-off run at the first outline (318.06 x 159.03 um); rows marked CL3 are the flow's own figures at the new outline, before the ECO rounds. Power, and the timing of paths through the SRAM macros, rest on the macros' typical-only models and are estimates.
+Every figure below comes from sign-off run S8, the `signoff run` of `make signoff SIGNOFF_ARGS=--record` in the clean clone CL3 at commit b9d07b8, except the SLVT share (`make check-final` in the same run) and `make ci` (CI7, a clean clone of b9d07b8 with an empty HOME).
+Power, and the timing of paths through the SRAM macros, rest on the macros' typical-only models and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, `clk` 1.176 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 | +8.4 ps `func` (TNS 0), +4.91 ns `shift`, +166 ps at TT, +250 ps at FF | S4 |
-| | | +0.50 ps after global route's repair; -3.06 ps on the routed, extracted wires before the ECO rounds | CL3 |
-| Hold at FF, 8 ps uncertainty | >= 0 | +2.6 ps `func`, +4.3 ps `shift`, +17.4 ps at SS, +9.7 ps at TT | S4 |
-| | | +5.2 ps after global route's repair; -13.6 ps on the routed wires before the ECO rounds | CL3 |
-| Clock trees | both insertion delays within 30 ps, port registers within 5% of the period of the mean | 388.6 / 395.9 ps (`clk` / `axi_clk`) at SS, 226.9 / 237.5 ps at FF, at the tree; port skew 51.7 ps (the worst of both clocks) against 58.8 | CL3; S4 |
-| Clock slew | at most 60 ps at TT | 43.2 ps | S4 |
-| Data slew | Liberty's 0.32 ns | 0.298 ns | S4 |
-| Throughput, workload run | >= 128 bytes per cycle | 128 | S4 |
-| Redirect at the pin to first line | <= 5 cycles | 4 | S4 |
-| Outline | 2:1, 46% at the floorplan, die 48,900 to 49,450 um2 | 313.74 x 156.87 um = 49,216 um2, 45.9% at the floorplan, 49% after global route | CL3 |
-| Cells | about 48,000 | 47,712 logic cells, 64,314 placed with buffers | S4 |
-| SLVT share | <= 25% of cells | 9.0% of 54,593 cells at placement | CI5 |
-| Routing | no overflow, no marker, M1 to M7 only | no overflow after 3 extra iterations, 0 markers after detailed route, 654,302 um | CL3 |
-| Static IR drop | 3% per rail | 2.69% (18.8 mV) on VSS, 1.49% on VDD | S4 |
-| Power on the workload | reported | 70.8 mW (estimate), 52.5 mW of it in the macros | S4 |
-| DRC, LVS, equivalence, gate simulation | pass | pass | S4 |
-| Coverage, mutants | 90%; 85% and 70% | 100% lines, 99.4% branches; 28 of 30 and 20 of 20 | S4, F7 |
-| `make ci` | about 20 minutes | 1,941 s | CI5 |
-
+| Setup at SS 0.63 V 100 C, `clk` 1.176 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 | +1.6 ps `func`, +4.96 ns `shift`; +136.1 ps at TT, +205.8 ps at FF | S8 |
+| Hold at FF, 8 ps uncertainty | >= 0 | +7.4 ps in both modes, and +1.8 ps of removal on `rst_n` in `shift`; +25.4 ps at SS, +14.7 ps at TT | S8 |
+| Clock trees | insertion of both within 30 ps; port registers within 5% of the period (58.8 ps) of the mean | mean arrival `clk` / `axi_clk` 370.5 / 380.9 ps at SS, 276.5 / 283.0 at TT, 223.1 / 227.4 at FF; port skew 47.6 ps (`clk`, SS) | S8 |
+| Clock slew | at most 60 ps at TT | 42.6 ps | S8 |
+| Data slew | Liberty's 0.32 ns | 0.310 ns at SS | S8 |
+| Throughput, workload run | >= 128 bytes per cycle | 128 | S8 |
+| Redirect at the pin to first line | <= 5 cycles | 4 | S8 |
+| Outline | 2:1, 46% at the floorplan, die 48,900 to 49,450 um2 | 313.74 x 156.87 um = 49,216 um2, 45.9% at the floorplan, 49.1% routed | S8 |
+| Cells | about 48,000 | 47,712 logic cells, 65,295 placed with buffers, 9,508 registers | S8 |
+| SLVT share | <= 25% of cells | 7.9% of 65,295 cells (`make check-final`) | S8 |
+| Routing | no marker, M1 to M7 only | 0 router markers, 655,886 um, 671,724 vias, nothing above M7 | S8 |
+| Static IR drop | 3% per rail | 2.46% (17.2 mV), the worse rail | S8 |
+| Power on the workload | reported | 70.9 mW (estimate), 52.5 mW of it in the macros | S8 |
+| DRC, LVS, equivalence, gate simulation | pass | pass, pass, pass, pass | S8 |
+| Coverage, mutants | 90%; 85% and 70% | 100% lines, 99.4% branches; 28 of 30 (93.3%) and 20 of 20 | S8 |
+| `make ci` | about 20 minutes | 1,578 s (26 minutes) | CI7 |
 
 ## What is closed and what is open
 
 Closed:
-- The outline at RTL freeze, with the centre column 105.82 um wide, the feed points on the chip's 40 um lattice within 20 nm, and the fill bus aligned bit for bit, all held by scripts/check_floorplan.tcl (CI5, and CL3 through routing).
-- Repeatable synthesis and placement: `splitnets` followed by `sort` removed the netlist's dependence on the environment and the checkout's path, and clean clones now give byte-identical netlists and databases through placement (SD1 to SD5, CI4 and CL2, CI5 and CL3; runs/rb1_rebuild.rst). CL1's 2,459 hold buffers came from the other netlist that its empty environment gave.
-- The routing check serves the seven-layer stack with the kit's V9 via kept on M7 (RT1: 7 of 7 items on E7's wires), so signoff/pending is empty and `make check-route` is gone.
-- The ECO stage takes the cells of DRT-1231 from the router's own message and routes again, with no register named in the script.
-- The layout picture, drawn by data flow from the routed DEF (doc/images/routed.png, scripts/layout_image.py), so far from E7's database.
-- The hand-off views and their checks: SDC of both modes standing alone, the abstract on M1 to M7 with `make check-views` holding it to the database, the timing models of three corners compared port by port with the block's own timing, the pin order of each edge in doc/pins, the grid description with feed points and currents (doc/integration.rst, doc/grid_feeds.rst), the integration notes on clocks, resets, scan, timing models, power and the stack.
+- Sign-off at the new outline: S8 passes every check with signoff/pending empty, and runs/signoff.csv is its record. The way there (S5 to S8) is in runs/cl3_clean_signoff.rst: the tree builder's balancing buffers had put 597 port registers outside the port-skew limit, and flow/port_clocks.tcl brings them back, followed by a last repair round (flow/eco_close.tcl) on its extracted wires.
+- The outline at RTL freeze, with the centre column 105.82 um wide, the feed points on the chip's 40 um lattice within 20 nm, and the fill bus aligned bit for bit, all held by scripts/check_floorplan.tcl (CI7, and on the routed database in S8's `make check-final`).
+- Repeatable synthesis and placement: `splitnets` followed by `sort` removed the netlist's dependence on the environment and the checkout's path, and clean clones give byte-identical netlists and databases through placement (SD1 to SD5, CI4 and CL2, CI5 and CL3; runs/rb1_rebuild.rst). CL1's 2,459 hold buffers came from the other netlist that its empty environment gave.
+- The routing check serves the seven-layer stack with the kit's V9 via kept on M7 (RT1, and S8's routing check, 7 of 7 items).
+- The ECO stages take the cells of DRT-1231 from the router's own message and route again, with no register named in a script.
+- The hand-off views from CL3's database, with their checks passing in S8's make: SDC of both modes standing alone, the abstract on M1 to M7, the timing models of three corners compared port by port with the block's own timing, and the pin order of each edge, equal to the committed files in doc/pins.
+- The grid description with feed points and currents from S8 (doc/integration.rst, doc/grid_feeds.rst), and the layout picture from CL3's final DEF (scripts/layout_image.py).
 - The L2 message model with the refused beat's second request (R16) and the failed demand fill (R18): 3,174,104 states in 126 s (doc/models.rst).
-- Mutant survivors 16 and 19 are caught by bound checks in `make check-internal` (doc/models.rst and runs/runs.rst, F7); sign-off's mutant check cannot see bound checks, so its draw still lists them.
+- Mutant survivors 16 and 19 are caught by bound checks in `make check-internal` (doc/models.rst and runs/runs.rst, F7). Sign-off's mutant check cannot see bound checks, so its draw still shows 28 of 30, which passes its bar.
 
 Open:
-- Sign-off at the new outline: CL3 has routed with no marker and is in its ECO rounds. The ECO rounds, the final database and GDS, the views, `signoff run` in full, the own checks, `--release` and the 1.0 tag wait for it (runs/cl3_clean_signoff.rst). The committed pin orders (doc/pins), the grid table and the picture are still from E7's database and must be written again from CL3's.
-- `make ci` takes about 32 minutes (CI5, 1,941 s) against an aim of 20, with timing-driven global placement about 19 of them. Three attempts to shorten placement (routability-driven only, buffers removed first, one reweighting point) each cost the design's clock tree, hold or routing, so placement stays timing-driven (runs/rb1_rebuild.rst).
+- `make ci` takes 26 to 32 minutes (CI7, 1,578 s; CI6, 1,908 s) against an aim of 20, with timing-driven global placement about 19 of them, rebuffering every driver on one thread at each reweighting point. Three attempts to shorten placement (routability-driven only, buffers removed first, one reweighting point) each cost the design's clock tree, hold or routing, so placement stays timing-driven (runs/rb1_rebuild.rst).
+- The margins of S8 are thin: +1.6 ps of setup at SS on the enqueue bypass into the even line registers, and +1.8 ps of removal on `rst_n` in `shift` at FF. The later stages of the flow were not run twice, so a rebuild whose routing differs could miss by a few picoseconds.
+- flow/port_clocks.tcl renames the nets of the input ports whose hold buffers it removes, which write_verilog cannot write, and flow/eco_close.tcl names them back; both repeat the routing part of flow/eco.tcl. They belong in one ECO script, which needs the ECO rounds to run again.
 - The timing models are optimistic on `rst_n` and `axi_rst_n` by about one insertion delay, since write_timing_model credits the clock latency to their latency-free bound; the view check lists them without comparing them, and the integration notes say to time them against the block's bound.
 - The L2 model shows that a fill with both an error and a refused beat is still requested again, costing an L2 round trip whose answer cannot be installed, and the interface does not say what an error on the other beat of a request sent again does (the RTL keeps it). The models leave out what doc/models.rst lists, among them the pipeline model's second bank, second set and invalidate command.
+- DRC in S8 and R1 ran the kit's deck on 103 of the die's 512 windows, as `signoff` draws them, and the RTL comparison rests on 20,000 random cycles for 15 of its 31,908 points (write-data bits of the odd tag macro). Neither was widened.
 - Rumur comes from Debian's `rumur` package, which scripts/install_deps.sh does not install, since CI does not run the models.
 
 Own checks, beside `signoff` (`make signoff` runs them all beside the sign-off run): `make check-scan` (shift through every chain of the routed netlist), `make check-reset-x` (four-state Icarus run on the synthesized netlist), `make check-clocks` (insertion delay of both trees within 30 ps at every corner), `make check-final` (utilization, SLVT share, feed points, fill bus, macros, pins, chains and layers on the routed database), `make check-internal` (the bench with bound checks on the FTQ enqueue stage and the replay registers) and `make check-views` (SDC, abstract and timing models). Skew at the port registers is measured by `signoff` itself. Flat timing across a hierarchy does not apply: the block is one flat level. Each own check was seen to fail once on a bad input made by a script in tests/cases/bad_inputs: the scan simulation on a netlist with one scan enable tied low (`FAIL chain 3: 123 of 256 bits wrong after 1343 shifts`), the reset run on a netlist whose `bp_ready` register loads X during reset (`FAIL 170.0 ns, both released, cycle 1: bp_ready = 0000000x`), the clock check on C1's database with the `axi_clk` root buffers bypassed (`FAIL slow: axi_clk minus clk mean insertion -198.1 ps (limit 30)`), check_floorplan.tcl on a database with one data macro turned to R0 and on E7's database, whose feed points lie off the lattice and whose fill bits are apart (`FAIL VDD feed point at (18.752, 139.515) um is 0.278 um off the lattice`, `FAIL lsu_fill_in[1] enters -0.048 um from where lsu_fill_out[1] leaves`), the bound checks on hand-made copies of mutants 16 and 19, the view checks on an SDC that sources a file, an abstract with a pin on M8 and the slow model read at FF (`FAIL timing model ifu_fast.lib at fast`), and the grid table's generator on an IR file with a line cut short.
-
 
 ## Use
 
@@ -73,7 +72,7 @@ Tools: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-s
 | `make signoff` | Every stage to GDS and the views, then `signoff run signoff/ifu.toml` in full beside every own check (`SIGNOFF_ARGS=--record` writes runs/signoff.csv) |
 | `make platform` | build/platform/asap7, the kit without M8, M9, V7 and V8, with the V9 via kept on M7 |
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage; a stage is redone only when its inputs' content changes |
-| `make cts`, `make route`, `make gds` | Clock trees, routing with the two ECO rounds, and the final database, DEF, netlist and GDS |
+| `make cts`, `make route`, `make gds` | Clock trees; routing with the two ECO rounds, the port-clock stage and the last repair round; the final database, DEF, netlist and GDS |
 | `make views` | Hand-off views in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, pin order of each edge (compared with doc/pins) |
 | `make check-flow` | OpenROAD's checks and the floorplan and scan checks on the placed database |
 | `make check-scan`, `check-reset-x`, `check-clocks`, `check-final`, `check-internal`, `check-views` | The own checks, one at a time; `make check-views-bad` runs the view checks on their bad inputs |
@@ -82,3 +81,4 @@ Tools: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-s
 | `make ir-estimate` | Static drop estimate on the placed database |
 
 build/ holds every result; only the layout picture, the pin orders and the grid table are kept in the repository, each with its generator.
+Release notes are in doc/release_notes.rst.
