@@ -51,7 +51,7 @@ In a clean clone, with build/ a link to a folder with about 10 GB free:
 Every stage is stamped by the content of its inputs, so a second `make signoff` redoes only what changed.
 Synthesis and every stage through placement give byte-identical results in any clone and environment (runs/rb1_rebuild.rst), and the later stages run at pinned thread counts.
 In CL3 the stages took about five hours on 15 cores: global placement 19 minutes, the clock trees 12, detailed routing 84 on 14 threads with 37 GB at its peak, the two ECO rounds, the port-clock stage and the last repair round 38 to 50 each, and the sign-off run about 22.
-`make ci` runs the checks of each landing in 26 to 32 minutes.
+`make ci` runs the checks of each landing in 14 minutes alone on the machine (CI8), and in 26 to 32 minutes beside a routing run.
 
 Known limits
 ~~~~~~~~~~~~
@@ -69,4 +69,4 @@ Pending
 ~~~~~~~
 
 signoff/pending is empty.
-The project's own open items are listed in the README: `make ci` at 26 to 32 minutes against an aim of 20, the renaming of port nets between flow/port_clocks.tcl and flow/eco_close.tcl and their copies of the routing part of flow/eco.tcl, and Rumur not installed by scripts/install_deps.sh.
+The project's own open items are listed in the README: the renaming of port nets between flow/port_clocks.tcl and flow/eco_close.tcl and their copies of the routing part of flow/eco.tcl, and Rumur not installed by scripts/install_deps.sh.

@@ -503,3 +503,7 @@ From C1 on, clocks are propagated through the built trees.
      - b9d07b8, CL3's database of S8, with S8's runs/signoff.csv
      - `signoff run signoff/ifu.toml --release`
      - PASS: 28 pass, the record among them; lock, frozen, antenna, rebuilt, levels and faults not applicable
+   * - CI8
+     - 3d594e5 (flow files of b9d07b8), a clean clone with an empty HOME
+     - .ci/run
+     - pass in 837 s with nothing else running: synthesis 3 minutes, global placement 6.7; databases byte-identical to CL3's through 3_3_place

@@ -16,7 +16,7 @@ The routed block of run CL3, drawn by `make picture` from its final DEF: the lin
 
 ## Targets against results
 
-Every figure below comes from sign-off run S8, the `signoff run` of `make signoff SIGNOFF_ARGS=--record` in the clean clone CL3 at commit b9d07b8, except the SLVT share (`make check-final` in the same run) and `make ci` (CI7, a clean clone of b9d07b8 with an empty HOME).
+Every figure below comes from sign-off run S8, the `signoff run` of `make signoff SIGNOFF_ARGS=--record` in the clean clone CL3 at commit b9d07b8, except the SLVT share (`make check-final` in the same run) and `make ci` (CI8, a clean clone of 3d594e5 with an empty HOME, whose flow files are those of b9d07b8).
 Power, and the timing of paths through the SRAM macros, rest on the macros' typical-only models and are estimates.
 
 | Target | Limit | Result | Run |
@@ -36,7 +36,7 @@ Power, and the timing of paths through the SRAM macros, rest on the macros' typi
 | Power on the workload | reported | 70.9 mW (estimate), 52.5 mW of it in the macros | S8 |
 | DRC, LVS, equivalence, gate simulation | pass | pass, pass, pass, pass | S8 |
 | Coverage, mutants | 90%; 85% and 70% | 100% lines, 99.4% branches; 28 of 30 (93.3%) and 20 of 20 | S8 |
-| `make ci` | about 20 minutes | 1,578 s (26 minutes) | CI7 |
+| `make ci` | about 20 minutes | 837 s (14 minutes) alone on the machine; 1,578 to 1,941 s beside a CL3 stage | CI8; CI5 to CI7 |
 
 ## What is closed and what is open
 
@@ -48,11 +48,11 @@ Closed:
 - The ECO stages take the cells of DRT-1231 from the router's own message and route again, with no register named in a script.
 - The hand-off views from CL3's database, with their checks passing in S8's make: SDC of both modes standing alone, the abstract on M1 to M7, the timing models of three corners compared port by port with the block's own timing, and the pin order of each edge, equal to the committed files in doc/pins.
 - The grid description with feed points and currents from S8 (doc/integration.rst, doc/grid_feeds.rst), and the layout picture from CL3's final DEF (scripts/layout_image.py).
+- `make ci` within its 20-minute aim: CI8 took 837 s alone on the machine, with global placement 6.7 minutes, and gave byte-identical databases to CL3's through placement. CI5 to CI7, each run beside a CL3 stage, took 1,578 to 1,941 s, and the earlier attempts to shorten placement are in runs/rb1_rebuild.rst.
 - The L2 message model with the refused beat's second request (R16) and the failed demand fill (R18): 3,174,104 states in 126 s (doc/models.rst).
 - Mutant survivors 16 and 19 are caught by bound checks in `make check-internal` (doc/models.rst and runs/runs.rst, F7). Sign-off's mutant check cannot see bound checks, so its draw still shows 28 of 30, which passes its bar.
 
 Open:
-- `make ci` takes 26 to 32 minutes (CI7, 1,578 s; CI6, 1,908 s) against an aim of 20, with timing-driven global placement about 19 of them, rebuffering every driver on one thread at each reweighting point. Three attempts to shorten placement (routability-driven only, buffers removed first, one reweighting point) each cost the design's clock tree, hold or routing, so placement stays timing-driven (runs/rb1_rebuild.rst).
 - The margins of S8 are thin: +1.6 ps of setup at SS on the enqueue bypass into the even line registers, and +1.8 ps of removal on `rst_n` in `shift` at FF. The later stages of the flow were not run twice, so a rebuild whose routing differs could miss by a few picoseconds.
 - flow/port_clocks.tcl renames the nets of the input ports whose hold buffers it removes, which write_verilog cannot write, and flow/eco_close.tcl names them back; both repeat the routing part of flow/eco.tcl. They belong in one ECO script, which needs the ECO rounds to run again.
 - The timing models are optimistic on `rst_n` and `axi_rst_n` by about one insertion delay, since write_timing_model credits the clock latency to their latency-free bound; the view check lists them without comparing them, and the integration notes say to time them against the block's bound.
