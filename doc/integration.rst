@@ -58,6 +58,7 @@ Timing models
 
 Each timing model is written from the routed database with its extracted parasitics, one corner to a session: ifu_slow.lib at SS for setup, ifu_fast.lib at FF for hold, and ifu_typical.lib at TT.
 The ports are driven ideally when the model is written, so the chip's own drivers and loads apply at the block's pins.
+The model's session reads the func SDC without its `set_driving_cell` line, because write_timing_model otherwise counts the BUFx2 driver into every arc from an input, the clock pins' included, and the chip would count its own driver a second time.
 The arcs count from the `clk` and `axi_clk` pins and carry the block's clock insertion, since the trees are propagated.
 Paths through the SRAM macros rest on the macros' typical-only models with a 10% derate at every corner, so their timing is an estimate.
 The two reset ports are the exception given above.
