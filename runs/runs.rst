@@ -507,3 +507,7 @@ From C1 on, clocks are propagated through the built trees.
      - 3d594e5 (flow files of b9d07b8), a clean clone with an empty HOME
      - .ci/run
      - pass in 837 s with nothing else running: synthesis 3 minutes, global placement 6.7; databases byte-identical to CL3's through 3_3_place
+   * - CI9
+     - b5f6032, a clean clone with an empty HOME, on a new machine
+     - .ci/run
+     - pass in 2,047 s, beside CL4's synthesis and placement; synthesis and placement byte-identical to CL4's
