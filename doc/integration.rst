@@ -15,7 +15,7 @@ Of these only the pin orders are also kept in the repository, in doc/pins, becau
    * - ifu.lef
      - Abstract with outline, pins and obstructions, all on M1 to M7
    * - ifu_slow.lib, ifu_typical.lib, ifu_fast.lib
-     - Timing models at SS, TT and FF, each written in a session of its own with the ports driven ideally
+     - Timing models at SS, TT and FF, each written in a session of its own with the func SDC's BUFx2 driving cell on every input
    * - ifu.v
      - Netlist without fill, decap or tap cells
    * - ifu.spef
@@ -57,8 +57,11 @@ Timing models
 -------------
 
 Each timing model is written from the routed database with its extracted parasitics, one corner to a session: ifu_slow.lib at SS for setup, ifu_fast.lib at FF for hold, and ifu_typical.lib at TT.
-The ports are driven ideally when the model is written, so the chip's own drivers and loads apply at the block's pins.
-The model's session reads the func SDC without its `set_driving_cell` line, because write_timing_model otherwise counts the BUFx2 driver into every arc from an input, the clock pins' included, and the chip would count its own driver a second time.
+The model is written with the func SDC's BUFx2 driving cell on every input.
+Its arcs count from the pin with that driver's slew but without its delay, so the chip's timer adds its own driver's delay into the model's pin capacitance, and the arcs assume an input slew close to a BUFx2's (about 40 ps at SS on the clock pins).
+The model keeps one delay for each arc, the late one, where the block times early paths 5% faster.
+Its hold slack at a port is therefore optimistic: on CL4's detailed-routed database the model read a port's hold slack a median 8.6 ps and at most 16.7 ps above the block's own timing at FF, and a median 15.4 ps and at most 32.5 ps above it at SS, while setup agreed within a median of 1.5 ps at FF and 0.0 ps at SS (runs/cl4_rebuild.rst).
+A neighbour's hold check on a path to or from the block must keep at least 17 ps of margin at FF against the model.
 The arcs count from the `clk` and `axi_clk` pins and carry the block's clock insertion, since the trees are propagated.
 Paths through the SRAM macros rest on the macros' typical-only models with a 10% derate at every corner, so their timing is an estimate.
 The two reset ports are the exception given above.

@@ -59,11 +59,20 @@ Known limits
 * Timing at SS has 1.6 ps of setup margin (the enqueue bypass from `bp_end_0` into the even line registers), and the removal check of `rst_n` in `shift` at FF 1.8 ps. Hold is +7.4 ps at FF in both modes.
 * Paths through the SRAM macros, and the power figure (70.9 mW on the workload at TT, 52.5 mW of it in the macros), rest on the macros' typical-only models with a 10% derate, so they are estimates.
 * The timing models are optimistic on `rst_n` and `axi_rst_n` by about one insertion delay. Time those two wires against the block's own bound (doc/integration.rst).
+* The timing models keep one delay for each arc, the late one, so their hold slack is optimistic by up to 16.7 ps at FF (measured on CL4's detailed-routed database, runs/cl4_rebuild.rst). The integration notes ask the neighbours for that margin.
 * The ASAP7 kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted no device, and DRC leaves 146,693 markers unjudged in 15 rules that stock blocks also break.
 * DRC ran the kit's deck on 103 of the die's 512 windows in S8 and in R1, as `signoff` draws them. The RTL comparison rests on 20,000 random cycles for 15 of 31,908 points (write-data bits of the odd tag macro), and equivalence holds `scan_en` and `test_mode` at 0; the scan chains are checked by `make check-scan`.
-* The stages after placement were not run twice, so a rebuild is expected to reproduce the design but not byte for byte. An uninterrupted `make signoff` of b9d07b8 has not been run; CL3 was resumed at each commit that changed a stage.
+* CL3 was resumed at each commit that changed a stage. An uninterrupted `make signoff` on a new machine (CL4) repeated every stage through global routing to the last digit and detailed routing to one via, and had not ended when these notes were written, so the stages from the ECO rounds on have not been run twice.
 * The L2 model shows that a fill with both an error and a refused beat is requested again, which costs a round trip, and the interface is silent on an error on the other beat of a request sent again (the RTL keeps it).
 * Mutants 16 and 19 survive sign-off's draw (28 of 30, above its bar) and are caught by the bound checks of `make check-internal`.
+
+After 1.0
+~~~~~~~~~
+
+The 1.0 integration notes said that the timing models were written with the ports driven ideally.
+They were not: the `set_drive 0` of flow/views.tcl leaves the SDC's BUFx2 driving cell in place, and the models carry it.
+b5f6032 wrote the models with ideal ports, and the comparison with the block's own timing on CL4's routed database showed those to be a median 12.8 ps optimistic in setup at SS, so flow/views.tcl went back to the driving cell and writes the same models as 1.0 (runs/cl4_rebuild.rst).
+The integration notes now say how the models count the driver and how optimistic their hold slack is.
 
 Pending
 ~~~~~~~

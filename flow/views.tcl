@@ -12,17 +12,6 @@ set mode func
 if {[info exists ::env(VIEW_MODE)]} {
     set mode $::env(VIEW_MODE)
 }
-set sdc_only [expr {$mode ne "func" || [info exists ::env(VIEW_SDC_ONLY)]}]
-
-# func SDC in a session of its own
-# The timing model below is written without the SDC's driving cell, which
-# OpenSTA cannot remove once read (set_drive 0 leaves it in place), so the
-# delivered func SDC, which keeps it, comes from a second session.
-if {!$sdc_only && $corner eq "typical"} {
-    set ::env(VIEW_SDC_ONLY) 1
-    exec openroad -no_init -exit -threads 4 [info script] >& $build/logs/views_func_sdc.log
-    unset ::env(VIEW_SDC_ONLY)
-}
 read_view_libraries $platform $corner
 
 # routed database and constraints
@@ -31,27 +20,7 @@ read_view_libraries $platform $corner
 read_db $build/6_final.odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
-set sdc $root/flow/constraints/ifu_$mode.sdc
-
-# SDC of the timing model
-# write_timing_model counts the driving cell of each input into every arc
-# from it, the clock port's included (about 25 ps at SS), and the chip adds
-# its own driver on top. The model is therefore written from a copy of the
-# SDC without set_driving_cell, and the pins are driven ideally.
-if {!$sdc_only} {
-    set channel [open $sdc r]
-    set lines [split [read $channel] "\n"]
-    close $channel
-    set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
-    if {[llength $kept] != [llength $lines] - 1} {
-        error "ifu_$mode.sdc: expected one set_driving_cell line, found [expr {[llength $lines] - [llength $kept]}]"
-    }
-    set sdc $build/views_ideal_drive_$corner.sdc
-    set channel [open $sdc w]
-    puts -nonewline $channel [join $kept "\n"]
-    close $channel
-}
-read_sdc $sdc
+read_sdc $root/flow/constraints/ifu_$mode.sdc
 
 # the mode's SDC
 # The source SDCs find their reference registers with the sign-off tools'
@@ -76,9 +45,8 @@ proc write_standalone_sdc {mode path} {
     puts -nonewline $channel $text
     close $channel
 }
-if {$sdc_only} {
+if {$corner eq "typical"} {
     write_standalone_sdc $mode $views/ifu_$mode.sdc
-    exit 0
 }
 
 # the abstract on M1 to M7
@@ -124,13 +92,20 @@ proc write_seven_layer_abstract {raw path} {
 }
 
 # timing model of the corner
-write_timing_model -library_name ifu_$corner $views/ifu_$corner.lib
+# The model is written with the SDC's BUFx2 driving cell on every input.
+# write_timing_model counts the arcs from the pin with that driver's slew but
+# without its delay, which the chip's own timer adds. Written with ideal
+# ports, the clock pins saw no slew and the arcs came out up to 12 ps short
+# at SS (runs/cl4_rebuild.rst).
+if {$mode eq "func"} {
+    write_timing_model -library_name ifu_$corner $views/ifu_$corner.lib
 
-# views that do not depend on the corner
-if {$corner eq "typical"} {
-    write_spef $views/ifu.spef
-    write_abstract_lef -bloat_occupied_layers $views/ifu.lef.raw
-    write_seven_layer_abstract $views/ifu.lef.raw $views/ifu.lef
-    file delete $views/ifu.lef.raw
-    write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $views/ifu.v
+    # views that do not depend on the corner
+    if {$corner eq "typical"} {
+        write_spef $views/ifu.spef
+        write_abstract_lef -bloat_occupied_layers $views/ifu.lef.raw
+        write_seven_layer_abstract $views/ifu.lef.raw $views/ifu.lef
+        file delete $views/ifu.lef.raw
+        write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $views/ifu.v
+    }
 }

@@ -379,6 +379,16 @@ From C1 on, clocks are propagated through the built trees.
      - 0 router markers after detailed route and after each ECO round
      - 23,663 um2, 49%; 655,886 um after the last round
      - :doc:`cl3_clean_signoff`
+   * - CL4
+     - b5f6032 (stage scripts of b9d07b8), a clean clone on a new machine, `make signoff SIGNOFF_ARGS=--record`, uninterrupted
+     - detailed route, and the first ECO round's repair (52 clock nets split, 96 setup endpoints, 292 hold buffers, as in CL3); not ended when recorded
+     - -
+     - -
+     - -
+     - none after 3 extra iterations at global route, as in CL3
+     - 0 router markers after detailed route
+     - 23,445 um2, 49% after the clock trees; 654,302 um and 663,240 vias after detailed route
+     - :doc:`cl4_rebuild`
 
 .. list-table:: Sign-off runs
    :header-rows: 1
@@ -511,3 +521,7 @@ From C1 on, clocks are propagated through the built trees.
      - b5f6032, a clean clone with an empty HOME, on a new machine
      - .ci/run
      - pass in 2,047 s, beside CL4's synthesis and placement; synthesis and placement byte-identical to CL4's
+   * - VM1
+     - b9d07b8's and b5f6032's flow/views.tcl, on CL4's 5_2_detail_route.odb in a scratch folder
+     - timing models at SS and FF with and without the driving cell, each through scripts/check_timing_model.tcl
+     - all four pass; setup of the model minus the block's, median, 0.0 ps at SS and -1.5 ps at FF with the driving cell, +12.8 and +5.1 ps with ideal ports; hold +15.4 and +8.6 ps with the driving cell (runs/cl4_rebuild.rst)

@@ -6,7 +6,8 @@ Misses and prefetches go to the L2, and the L2's 288-bit fill bus to the load-st
 The block is one flat level, `ifu`, on ASAP7 with M8 and M9 removed, at 850 MHz.
 
 It is **signed off**: `make signoff SIGNOFF_ARGS=--record` in the clean clone CL3 ended SIGNOFF PASS (run S8, 27 checks passing, none open) with every own check passing, at commit b9d07b8, which is release 1.0 (tag v1.0, doc/release_notes.rst).
-CL3 started at 97a4054 and was resumed at each later commit that changed a stage's script, from the first stage whose content stamp changed; an uninterrupted `make signoff` of b9d07b8 has not been run (runs/cl3_clean_signoff.rst).
+CL3 started at 97a4054 and was resumed at each later commit that changed a stage's script, from the first stage whose content stamp changed (runs/cl3_clean_signoff.rst).
+An uninterrupted `make signoff` on a new machine (CL4, at b5f6032, whose stage scripts are those of b9d07b8) repeated CL3's figures to the last digit through global routing and its detailed routing to one via, and was in the first ECO round when this README was written (runs/cl4_rebuild.rst).
 The outline was fixed at RTL freeze (313.74 x 156.87 um, 45.9% at the floorplan), and the RTL is that of commit f3eb025.
 `signoff run signoff/ifu.toml --release` on the same database (run R1, in CL3 at b9d07b8 with S8's runs/signoff.csv) also ended SIGNOFF PASS, with 28 checks passing, the record among them; lock is not applicable in a clone without the locked copy beside it.
 
@@ -36,7 +37,7 @@ Power, and the timing of paths through the SRAM macros, rest on the macros' typi
 | Power on the workload | reported | 70.9 mW (estimate), 52.5 mW of it in the macros | S8 |
 | DRC, LVS, equivalence, gate simulation | pass | pass, pass, pass, pass | S8 |
 | Coverage, mutants | 90%; 85% and 70% | 100% lines, 99.4% branches; 28 of 30 (93.3%) and 20 of 20 | S8 |
-| `make ci` | about 20 minutes | 837 s (14 minutes) alone on the machine; 1,578 to 1,941 s beside a CL3 stage | CI8; CI5 to CI7 |
+| `make ci` | about 20 minutes | 837 s (14 minutes) alone on the machine; 1,578 to 2,047 s beside a CL3 or CL4 stage | CI8; CI5 to CI7, CI9 |
 
 ## What is closed and what is open
 
@@ -46,6 +47,7 @@ Closed:
 - Repeatable synthesis and placement: `splitnets` followed by `sort` removed the netlist's dependence on the environment and the checkout's path, and clean clones give byte-identical netlists and databases through placement (SD1 to SD5, CI4 and CL2, CI5 and CL3; runs/rb1_rebuild.rst). CL1's 2,459 hold buffers came from the other netlist that its empty environment gave.
 - The routing check serves the seven-layer stack with the kit's V9 via kept on M7 (RT1, and S8's routing check, 7 of 7 items).
 - The ECO stages take the cells of DRT-1231 from the router's own message and route again, with no register named in a script.
+- The timing models keep the func SDC's BUFx2 driving cell. Written with ideal ports instead (b5f6032), their setup read a median 12.8 ps optimistic at SS against the block's own timing, since write_timing_model counts the driver's slew and not its delay; with the driving cell it read within 1.5 ps (VM1, runs/cl4_rebuild.rst). The `set_drive 0` that was meant to make the ports ideal did nothing and is gone, and the integration notes no longer say the ports are driven ideally.
 - The hand-off views from CL3's database, with their checks passing in S8's make: SDC of both modes standing alone, the abstract on M1 to M7, the timing models of three corners compared port by port with the block's own timing, and the pin order of each edge, equal to the committed files in doc/pins.
 - The grid description with feed points and currents from S8 (doc/integration.rst, doc/grid_feeds.rst), and the layout picture from CL3's final DEF (scripts/layout_image.py).
 - `make ci` within its 20-minute aim: CI8 took 837 s alone on the machine, with global placement 6.7 minutes, and gave byte-identical databases to CL3's through placement. CI5 to CI7, each run beside a CL3 stage, took 1,578 to 1,941 s, and the earlier attempts to shorten placement are in runs/rb1_rebuild.rst.
@@ -53,9 +55,10 @@ Closed:
 - Mutant survivors 16 and 19 are caught by bound checks in `make check-internal` (doc/models.rst and runs/runs.rst, F7). Sign-off's mutant check cannot see bound checks, so its draw still shows 28 of 30, which passes its bar.
 
 Open:
-- The margins of S8 are thin: +1.6 ps of setup at SS on the enqueue bypass into the even line registers, and +1.8 ps of removal on `rst_n` in `shift` at FF. The later stages of the flow were not run twice, so a rebuild whose routing differs could miss by a few picoseconds.
+- The margins of S8 are thin: +1.6 ps of setup at SS on the enqueue bypass into the even line registers, and +1.8 ps of removal on `rst_n` in `shift` at FF. CL4 repeated the stages through global routing exactly and detailed routing to one via, but its ECO rounds and the stages after them had not ended, so a rebuild could still miss by a few picoseconds.
 - flow/port_clocks.tcl renames the nets of the input ports whose hold buffers it removes, which write_verilog cannot write, and flow/eco_close.tcl names them back; both repeat the routing part of flow/eco.tcl. They belong in one ECO script, which needs the ECO rounds to run again.
 - The timing models are optimistic on `rst_n` and `axi_rst_n` by about one insertion delay, since write_timing_model credits the clock latency to their latency-free bound; the view check lists them without comparing them, and the integration notes say to time them against the block's bound.
+- The timing models keep one delay for each arc, the late one, so their hold slack at a port is optimistic: by up to 16.7 ps at FF (median 8.6 ps) on CL4's detailed-routed database (VM1). The integration notes ask the neighbours for that margin. The models were measured there, not on the signed-off database.
 - The L2 model shows that a fill with both an error and a refused beat is still requested again, costing an L2 round trip whose answer cannot be installed, and the interface does not say what an error on the other beat of a request sent again does (the RTL keeps it). The models leave out what doc/models.rst lists, among them the pipeline model's second bank, second set and invalidate command.
 - DRC in S8 and R1 ran the kit's deck on 103 of the die's 512 windows, as `signoff` draws them, and the RTL comparison rests on 20,000 random cycles for 15 of its 31,908 points (write-data bits of the odd tag macro). Neither was widened.
 - Rumur comes from Debian's `rumur` package, which scripts/install_deps.sh does not install, since CI does not run the models.
