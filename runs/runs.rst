@@ -525,3 +525,7 @@ From C1 on, clocks are propagated through the built trees.
      - b9d07b8's and b5f6032's flow/views.tcl, on CL4's 5_2_detail_route.odb in a scratch folder
      - timing models at SS and FF with and without the driving cell, each through scripts/check_timing_model.tcl
      - all four pass; setup of the model minus the block's, median, 0.0 ps at SS and -1.5 ps at FF with the driving cell, +12.8 and +5.1 ps with ideal ports; hold +15.4 and +8.6 ps with the driving cell (runs/cl4_rebuild.rst)
+   * - CI10
+     - 238b3fa, a clean clone with an empty HOME
+     - .ci/run
+     - pass in 2,807 s, beside CL4's first ECO round (14 threads of detailed routing)
