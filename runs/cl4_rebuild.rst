@@ -35,7 +35,7 @@ Stages
      - 0 markers, as in CL3; 23,294 markers after the first iteration and 5,121 after the second, as in CL3; 654,302 um, as in CL3, and 663,240 vias against 663,241
    * - ECO round 1
      - not ended when this record was written
-     - The same repair as CL3's: 52 clock nets split, 96 setup endpoints repaired, 292 hold buffers; routing of the changed nets under way
+     - The same repair as CL3's: 52 clock nets split, 96 setup endpoints repaired, 292 hold buffers; the route of the changed nets was at 10 markers and 654,462 um after 100 minutes, and still running, when CL4 was stopped with the session
 
 Every stage up to global routing gave CL3's figures to the last digit (CL3's databases are gone with its machine, so bytes were compared only with CI9, through placement).
 Detailed routing runs on 14 threads, and its result differed from CL3's by one via, so the later stages are expected to differ from S8's by a few picoseconds at most.
