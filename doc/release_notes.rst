@@ -4,7 +4,7 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 of `ifu` is commit b9d07b8, tagged v1.0.
+Release 1.0 of `ifu` is commit b9d07b8, and a release is named by its commit only.
 It is the commit at which run S8 ended: `make signoff SIGNOFF_ARGS=--record` in a clean clone (CL3), every stage from synthesis to GDS with the two ECO rounds, the port-clock stage and the last repair round, the hand-off views, `signoff run signoff/ifu.toml` in full and every own check.
 CL3 started from 97a4054 and went on from the stage that each later commit changed, and at b9d07b8 the content stamp of every stage matches the committed files, so `make signoff` in a clone of that commit rebuilds the same stages.
 S8 ended SIGNOFF PASS with 27 checks passing and none open, and every own check passed in the same make.

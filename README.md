@@ -5,7 +5,7 @@ It queues fetch blocks from the branch predictor in a fetch target queue, reads 
 Misses and prefetches go to the L2, and the L2's 288-bit fill bus to the load-store unit passes through the block in one register stage.
 The block is one flat level, `ifu`, on ASAP7 with M8 and M9 removed, at 850 MHz.
 
-It is **signed off**: `make signoff SIGNOFF_ARGS=--record` in the clean clone CL3 ended SIGNOFF PASS (run S8, 27 checks passing, none open) with every own check passing, at commit b9d07b8, which is release 1.0 (tag v1.0, doc/release_notes.rst).
+It is **signed off**: `make signoff SIGNOFF_ARGS=--record` in the clean clone CL3 ended SIGNOFF PASS (run S8, 27 checks passing, none open) with every own check passing, at commit b9d07b8, which is release 1.0 (doc/release_notes.rst names each release by its commit).
 CL3 started at 97a4054 and was resumed at each later commit that changed a stage's script, from the first stage whose content stamp changed (runs/cl3_clean_signoff.rst).
 An uninterrupted `make signoff` on a new machine (CL4, at b5f6032, whose stage scripts are those of b9d07b8) repeated CL3's figures to the last digit through global routing and its detailed routing to one via, and was in the first ECO round when this README was written (runs/cl4_rebuild.rst).
 The outline was fixed at RTL freeze (313.74 x 156.87 um, 45.9% at the floorplan), and the RTL is that of commit f3eb025.
