@@ -205,6 +205,24 @@ include scripts/own_checks.mk
 check-clocks: $(FLOW)/6_final.odb
 	$(OPENROAD) -log $(LOGS)/check_clocks.log scripts/check_clocks.tcl
 
+# port registers inside their clock windows when the clock-tree stage ends,
+# at SS and TT, and the same check on a tree with the fill registers made
+# late, which must fail
+.PHONY: check-port-clocks check-port-clocks-bad
+
+check-port-clocks: $(FLOW)/4_1_cts.odb
+	status=0; \
+	for corner in slow typical; do \
+	    CHECK_CORNER=$$corner $(OPENROAD) -log $(LOGS)/check_port_clocks_$$corner.log scripts/check_port_clocks.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-port-clocks-bad: $(FLOW)/4_1_cts.odb
+	$(OPENROAD) -log $(LOGS)/port_window_fill_late.log tests/cases/bad_inputs/port_window_fill_late.tcl
+	if CHECK_CORNER=slow CHECK_DB=build/checks/port_clocks/fill_late.odb \
+	    $(OPENROAD) -log $(LOGS)/check_port_clocks_bad.log scripts/check_port_clocks.tcl; then \
+	    echo "FAIL the tree with late fill registers passed" >&2; exit 1; fi
+
 check-final: $(FLOW)/6_final.odb
 	PLACED_DB=$(FLOW)/6_final.odb $(OPENROAD) -log $(LOGS)/check_final.log scripts/check_floorplan.tcl
 
@@ -215,7 +233,7 @@ check-final: $(FLOW)/6_final.odb
 
 signoff: $(FLOW)/6_final.gds views
 	$(MAKE) -k -j7 --output-sync=recurse signoff-full check-scan-final check-reset-x check-clocks \
-	    check-final check-internal check-views
+	    check-port-clocks check-final check-internal check-views
 
 signoff-full:
 	signoff run signoff/ifu.toml --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS)

@@ -89,7 +89,7 @@ Make reruns a stage only when the hash of one of its inputs changes (build/flow/
      - flow/place.tcl (port buffers, repair of slew and capacitance, detailed placement)
      - 3_3_place.odb
    * - `make cts`
-     - flow/cts.tcl (gate sizing, trees, macro clock buffers, balancing buffers of the ungated tree, `axi_clk` insertion, setup and hold repair in `func` with the HB delay cells of flow/hold.tcl)
+     - flow/cts.tcl (gate sizing, trees, macro clock buffers, balancing buffers of the ungated tree, port registers into their windows, `axi_clk` insertion, setup and hold repair in `func` with the HB delay cells of flow/hold.tcl)
      - 4_1_cts.odb
    * -
      - flow/shift_hold.tcl (scan enable and test mode trees, hold repair in `shift`)
@@ -424,12 +424,35 @@ A macro's clock pin loads 25 fF, as much as fifty registers, so it is never adde
 The `axi_clk` tree is brought up to the mean insertion delay of `clk` at SS by BUFx8 buffers at its root, and scripts/check_clocks.tcl holds the two means within 30 ps of each other at every corner on the routed database.
 The integration notes give both insertion delays.
 
-The port budgets count from the mean arrival of `clk` at all its registers, and every port register must lie within 5% of the period (58.8 ps) of that mean.
-The tree builder balances the gated branches with chains of BUFx12 (`delaybuf_*`) above their clock gates, and cts.tcl trims that chain only on the ungated tree.
-In CL3 the chains above the gates of the line generator, the even bank's frame registers and the FTQ commit registers left 294 port registers up to 85 ps late, and the gated fill registers of the miss unit came up to 79 ps early (runs/cl3_clean_signoff.rst).
-flow/port_clocks.tcl therefore runs after the ECO rounds on their extracted wires.
-It takes out the lowest balancing buffer above a late port register whose branch holds no macro, puts BUFx12 cells in at the highest driver above an early one whose branch holds no register after the mean, and repeats while any port register lies more than 55 ps from the mean in the flow's own SS timing, which reads about 9% above sign-off's.
-The hold buffers ahead of the registers that move earlier are taken out before hold is repaired again.
+The port budgets count from the mean arrival of `clk` at all its registers, and sign-off holds every register on a port path within 5% of the period (58.8 ps) of that mean at every corner.
+The tree builder balances the gated branches with chains of BUFx12 (`delaybuf_*`) above their clock gates, and misjudges them.
+At the end of the tree stage of CL4 the line generator's registers lay 47 to 54 ps after the mean at SS, the even frame and FTQ head registers up to 43 ps after it, and the gated fill registers of the miss unit 48 to 60 ps before it, and routing moved them further out (runs/cl3_clean_signoff.rst, S5).
+
+flow/cts.tcl therefore brings every port register of `clk` into the window of its group before timing is repaired.
+While a port register lies outside its window, the lowest balancing buffer above a late one comes out, or BUFx12 cells go in at the highest driver above an early one, provided that every port register below stays inside its window and no register of the branch is taken more than 40 ps before or 20 ps after the mean.
+A late register of the ungated tree with no balancing buffer above it moves to the nearest ungated leaf buffer within 20 um whose output is early enough, or else onto its own leaf buffer's input net.
+Every move is measured again before the next.
+The windows are given in ps from the mean over all `clk` registers, at SS on placement estimates, with the midpoint of the early and late arrival that sign-off uses (flow/port_windows.tcl).
+
+.. list-table:: Port register windows at the end of the tree stage
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Window (ps)
+   * - Line
+     - `u_line_gen.g_even_line`, `g_odd_line`, `g_even_older`, `g_odd_older`
+     - +10 to +45
+   * - Every other port register (frame, commit, fill, request, pass-through, output and the rest)
+     - 
+     - -30 to +45
+
+The windows leave room for what routing does to the tree.
+Between the tree stage and detailed routing of CL4, each group moved by -25 to +8 ps against the mean (the fill and request registers and the odd output registers earlier, the line, frame and FTQ registers later), so a window of -30 to +45 ps lands between -55 and +53 ps after routing, inside the 58.8 ps of sign-off.
+The line registers are kept at least 10 ps after the mean because the enqueue bypass from `bp_end_0` into them has the least setup slack of the block, and it passed in S8 only with their clock 20 to 30 ps after the mean.
+The estimates can be pessimistic on a long net: `u_csr.increment_q[12]` read 69 ps after the mean at the tree stage of CL4 and 23 ps after it once routed.
+`make check-port-clocks` holds the tree stage's database to the windows at SS and TT and reports each group's spread, the `axi_clk` mean against the `clk` mean and the macros' clock pins.
+After routing, clock nets change only in the ECO rounds of flow/eco.tcl, which split a clock net whose registers see a slow edge or lie more than 45 ps after the mean.
 
 Scan
 ----
