@@ -144,6 +144,7 @@ check-views-bad: $(VIEWS)/.built
 	tclsh tests/cases/bad_inputs/sdc_edited.tcl
 	tclsh tests/cases/bad_inputs/abstract_edited.tcl
 	tclsh tests/cases/bad_inputs/model_other_corner.tcl
+	tclsh tests/cases/bad_inputs/model_late_only.tcl
 	tclsh tests/cases/bad_inputs/pin_order_swapped.tcl
 	status=0; \
 	for bad in sourcing register; do \
@@ -159,6 +160,11 @@ check-views-bad: $(VIEWS)/.built
 	if MODEL_CORNER=fast MODEL_LIB=$(VIEW_CHECKS)/timing_model/bad/ifu_fast.lib \
 	    MODEL_OUT=$(VIEW_CHECKS)/timing_model/bad $(OPENROAD) -log $(LOGS)/check_model_bad.log scripts/check_timing_model.tcl; then \
 	    echo "FAIL the slow model passed at the fast corner" >&2; status=1; fi; \
+	if MODEL_CORNER=fast MODEL_LIB=$(VIEW_CHECKS)/timing_model/late_only/ifu_fast.lib \
+	    MODEL_OUT=$(VIEW_CHECKS)/timing_model/late_only $(OPENROAD) -log $(LOGS)/check_model_late_only.log scripts/check_timing_model.tcl; then \
+	    echo "FAIL the late-only model passed at the fast corner" >&2; status=1; \
+	elif ! grep -q ' hold: ' $(LOGS)/check_model_late_only.log; then \
+	    echo "FAIL the late-only model failed on no port's hold" >&2; status=1; fi; \
 	if $(call pin_order_diff,$(VIEW_CHECKS)/pins_bad); then \
 	    echo "FAIL the swapped pin order matched" >&2; status=1; \
 	else echo "pin order: $(VIEW_CHECKS)/pins_bad differs from $(VIEWS)/pins"; cat $(VIEW_CHECKS)/pins.diff; fi; \

@@ -15,7 +15,9 @@ Of these only the pin orders are also kept in the repository, in doc/pins, becau
    * - ifu.lef
      - Abstract with outline, pins and obstructions, all on M1 to M7
    * - ifu_slow.lib, ifu_typical.lib, ifu_fast.lib
-     - Timing models at SS, TT and FF, each written in a session of its own with the func SDC's BUFx2 driving cell on every input
+     - Timing models at SS, TT and FF, each written in a session of its own with the func SDC's BUFx2 driving cell on every input, with the clock-to-output arcs of the latest paths
+   * - ifu_slow_early.lib, ifu_typical_early.lib, ifu_fast_early.lib
+     - The same models with the clock-to-output arcs of the earliest paths, read beside each as its minimum library
    * - ifu.v
      - Netlist without fill, decap or tap cells
    * - ifu.spef
@@ -45,24 +47,55 @@ Checks of the views
 scripts/check_sdc.tcl reads each SDC alone on the routed database and fails on a sourced file, on a path of the build machine and on any object that is not found.
 scripts/check_abstract.tcl holds the abstract to the database and the netlist in outline, pin names, directions, uses, shapes and edges, and fails on any layer other than M1 to M7.
 scripts/check_timing_model.tcl reads the model of each corner as the only instance of a wrapper with the clocks and budgets of the func SDC, and compares the setup and hold slack of every port with the block's own timing on its extracted wires.
-The tolerance is 10% of the port's path plus 5 ps, for the reasons given in the script.
+A model may read at most 3 ps more hold slack than the block, and otherwise differ by 10% of the port's path plus 5 ps, for the reasons given in the script.
 `make check-views-bad` runs the same checks, and the pin order comparison of `make views`, on the bad inputs made by the scripts in tests/cases/bad_inputs, and passes only when each of them fails.
 
 The setup arcs of the model on `rst_n` and `axi_rst_n` do not match the block.
 The block bounds each reset wire by one period with the clock latency ignored (a max delay in ifu_func.sdc), and write_timing_model turns that bound into a setup check against the clock.
-The model therefore shows about one clock insertion delay more slack on these two pins than the block has (260 to 310 ps at SS on E7's database, and not measured again since), so the timing model check lists them without comparing them.
+The model therefore shows more setup slack on these two pins than the block has, by about the insertion delay to the synchronisers, so the timing model check lists them without comparing them.
+In VM2 the excess was 250 ps on `rst_n` and 310 ps on `axi_rst_n` at SS, and 148 and 178 ps at FF (runs/vm2_timing_models.rst).
 At the chip, the two reset wires must be timed against the block's own bound, not against the model.
 
 Timing models
 -------------
 
-Each timing model is written from the routed database with its extracted parasitics, one corner to a session: ifu_slow.lib at SS for setup, ifu_fast.lib at FF for hold, and ifu_typical.lib at TT.
+Each timing model is written from the routed database with its extracted parasitics, one corner to a session, as two libraries: ifu_<corner>.lib with the clock-to-output arcs of the latest paths and ifu_<corner>_early.lib with those of the earliest paths.
+Both are standard Liberty of one cell, `ifu`, with the same pins and check arcs, and they must be read together as the maximum and minimum library of the corner, for example at FF in OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty -max ifu_fast.lib
+   read_liberty -min ifu_fast_early.lib
+
+ifu_slow.lib with ifu_slow_early.lib serves setup at SS, ifu_fast.lib with ifu_fast_early.lib serves hold at FF, and the typical pair serves TT.
+Read alone, ifu_<corner>.lib gives the outputs a hold slack that is too large by the spread between the block's latest and earliest path to each output (up to 16.1 ps at FF in VM2).
+
+The clock-to-output arcs are nominal, and the chip's timer is expected to derate them as any cell, as the block's own SDC does (5% each way).
+The setup and hold arcs already carry the block's derates (late data against the early clock for setup, early data against the late clock for hold), so the chip must not derate the model's checks (no `set_timing_derate -cell_check` on the instance).
+The arcs count from the `clk` and `axi_clk` pins and carry the block's clock insertion, since the trees are propagated.
 The model is written with the func SDC's BUFx2 driving cell on every input.
 Its arcs count from the pin with that driver's slew but without its delay, so the chip's timer adds its own driver's delay into the model's pin capacitance, and the arcs assume an input slew close to a BUFx2's (about 40 ps at SS on the clock pins).
-The model keeps one delay for each arc, the late one, where the block times early paths 5% faster.
-Its hold slack at a port is therefore optimistic: on CL4's detailed-routed database the model read a port's hold slack a median 8.6 ps and at most 16.7 ps above the block's own timing at FF, and a median 15.4 ps and at most 32.5 ps above it at SS, while setup agreed within a median of 1.5 ps at FF and 0.0 ps at SS (runs/cl4_rebuild.rst).
-A neighbour's hold check on a path to or from the block must keep at least 17 ps of margin at FF against the model.
-The arcs count from the `clk` and `axi_clk` pins and carry the block's clock insertion, since the trees are propagated.
+
+.. list-table:: Model slack minus the block's own, median and range over 2,700 ports each side (VM2, CL4's detailed-routed database before the ECO rounds)
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - SS
+     - 0.0 (-6.7 to +5.1)
+     - 0.0 (-8.0 to 0.0)
+   * - TT
+     - -1.4 (-4.6 to +3.3)
+     - +1.2 (-5.3 to +1.2)
+   * - FF
+     - -1.5 (-3.3 to +2.2)
+     - +1.4 (-3.7 to +1.4)
+
+A positive difference is optimistic.
+The hold side was at most 1.4 ps optimistic at any port, so a neighbour's hold check needs no more margin than that against the model.
+The hold arcs of the inputs are pessimistic by a few picoseconds (a median of 3.5 ps at FF and 6.9 ps at SS), which costs margin but hides no miss.
+These figures come from the database before the ECO rounds and are to be measured again on the signed-off one (runs/vm2_timing_models.rst).
 Paths through the SRAM macros rest on the macros' typical-only models with a 10% derate at every corner, so their timing is an estimate.
 The two reset ports are the exception given above.
 

@@ -91,21 +91,181 @@ proc write_seven_layer_abstract {raw path} {
     puts "abstract: obstructions left off on [join $dropped {, }]"
 }
 
+# on-chip variation in the timing model
+# write_timing_model sets the SDC's derates aside, so its arcs are nominal and
+# each clock-to-output arc follows the latest path. The chip's timer derates
+# delay arcs but not check arcs, so the check arcs are written again from the
+# block's derated paths, and ifu_<corner>_early.lib, read with read_liberty
+# -min, carries the clock-to-output arcs of the earliest path. OpenSTA keeps
+# only the first of two like arcs in one library, so they cannot share a file.
+
+# setup and hold margins of each input
+# These are counted as write_timing_model counts them, from the pin after the
+# driving cell to each register, against its clock arrival and library margin.
+proc model_check_margins {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            dict set clock_ports [get_name $clock] [get_full_name $source]
+        }
+    }
+    set margins {}
+    foreach port [get_ports * -filter "direction == input"] {
+        set name [get_full_name $port]
+        if {$name in [dict values $clock_ports]} {
+            continue
+        }
+        foreach rf {rise fall} {
+            foreach end [find_timing_paths -${rf}_from $port -path_delay min_max \
+                             -group_path_count 10 -endpoint_path_count 1] {
+                set edge [$end target_clk_edge]
+                if {$edge eq "NULL" || $edge eq ""} {
+                    continue
+                }
+                set edge_rf [dict get {rise rising ^ rising fall falling v falling} [$edge transition]]
+                set related [dict get $clock_ports [get_name [$end target_clk]]]
+                set points [get_property $end points]
+                set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+                set clock_delay [sta::time_sta_ui [$end target_clk_delay]]
+                set margin [sta::time_sta_ui [$end margin]]
+                if {[$end min_max] eq "max"} {
+                    set type setup_$edge_rf
+                    set value [expr {$data - $clock_delay + $margin}]
+                } else {
+                    set type hold_$edge_rf
+                    set value [expr {$clock_delay - $data + $margin}]
+                }
+                if {![dict exists $margins $name $type $related $rf]
+                    || $value > [dict get $margins $name $type $related $rf]} {
+                    dict set margins $name $type $related $rf $value
+                }
+            }
+        }
+    }
+    return $margins
+}
+
+# latest minus earliest arrival at each output
+proc model_output_spreads {} {
+    set spreads {}
+    foreach port [get_ports * -filter "direction == output"] {
+        set name [get_full_name $port]
+        foreach rf {rise fall} {
+            set arrival {}
+            foreach side {max min} {
+                set ends [find_timing_paths -to $port -path_delay ${side}_$rf -group_path_count 1 -endpoint_path_count 1]
+                if {![llength $ends]} {
+                    continue
+                }
+                set end [lindex $ends 0]
+                dict set arrival $side [sta::time_sta_ui [$end data_arrival_time]]
+                set clock [get_property $end startpoint_clock]
+            }
+            if {[dict size $arrival] != 2} {
+                continue
+            }
+            set spread [expr {[dict get $arrival max] - [dict get $arrival min]}]
+            if {$spread < -0.5 || $spread > 0.4 * [get_property $clock period]} {
+                error "$name $rf: latest minus earliest arrival $spread ps, not one launch edge"
+            }
+            foreach source [get_property $clock sources] {
+                dict set spreads $name [get_full_name $source] $rf [expr {max($spread, 0.0)}]
+            }
+        }
+    }
+    return $spreads
+}
+
+# one library of the model
+proc write_model_side {raw path library side margins spreads} {
+    set channel [open $raw r]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set kept {}
+    set pin ""
+    set group {}
+    set checks 0
+    set moved 0
+    foreach line $lines {
+        if {[regexp {^library \(\S+\) \{} $line]} {
+            set line "library ($library) \{"
+        }
+        regexp {^    pin\("([^"]+)"\) \{} $line -> pin
+        if {![llength $group] && ![regexp {^      timing\(\) \{\s*$} $line]} {
+            lappend kept $line
+            continue
+        }
+        lappend group $line
+        if {![regexp {^      \}\s*$} $line]} {
+            continue
+        }
+        set text [join $group "\n"]
+        if {![regexp {related_pin : "([^"]+)";} $text -> related] || ![regexp {timing_type : (\w+);} $text -> type]} {
+            lappend kept {*}$group
+            set group {}
+            continue
+        }
+        set rf ""
+        foreach line $group {
+            if {[regexp {^(setup|hold)_} $type]} {
+                if {[regexp {^\s*(rise|fall)_constraint\(} $line -> rf]} {
+                } elseif {$rf ne "" && [regexp {^(\s*values\(")[^"]+("\);)\s*$} $line -> head tail]} {
+                    if {![dict exists $margins $pin $type $related $rf]} {
+                        error "$pin: the block has no $type path from $related for $rf"
+                    }
+                    set line [format "%s%.5f%s" $head [dict get $margins $pin $type $related $rf] $tail]
+                    set rf ""
+                    incr checks
+                }
+            } elseif {$side eq "early" && [regexp {^(rising|falling)_edge$} $type]} {
+                if {![dict exists $spreads $pin $related]} {
+                    error "$pin: no earliest path from $related"
+                }
+                if {[regexp {^\s*cell_(rise|fall)\(} $line -> rf]} {
+                } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+                    set rf ""
+                } elseif {$rf ne "" && [regexp {^(\s*values\(")([^"]+)("\);)\s*$} $line -> head numbers tail]} {
+                    set spread [dict get $spreads $pin $related $rf]
+                    set numbers [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] - $spread}]}]
+                    set line $head[join $numbers ,]$tail
+                    set rf ""
+                    incr moved
+                }
+            }
+            lappend kept $line
+        }
+        set group {}
+    }
+    set channel [open $path w]
+    puts -nonewline $channel [join $kept "\n"]
+    close $channel
+    puts "timing model [file tail $path]: $checks check values from the derated paths, $moved clock-to-output tables from the earliest path"
+}
+
+# views that do not depend on the corner
+if {$mode eq "func" && $corner eq "typical"} {
+    write_spef $views/ifu.spef
+    write_abstract_lef -bloat_occupied_layers $views/ifu.lef.raw
+    write_seven_layer_abstract $views/ifu.lef.raw $views/ifu.lef
+    file delete $views/ifu.lef.raw
+    write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $views/ifu.v
+}
+
 # timing model of the corner
 # The model is written with the SDC's BUFx2 driving cell on every input.
 # write_timing_model counts the arcs from the pin with that driver's slew but
 # without its delay, which the chip's own timer adds. Written with ideal
 # ports, the clock pins saw no slew and the arcs came out up to 12 ps short
 # at SS (runs/cl4_rebuild.rst).
+# write_timing_model's own output, the late-only model of release 1.0, stays
+# in build/flow for make check-views-bad. The spreads are taken with the
+# derates unset, because the clock-to-output arcs are nominal.
 if {$mode eq "func"} {
-    write_timing_model -library_name ifu_$corner $views/ifu_$corner.lib
-
-    # views that do not depend on the corner
-    if {$corner eq "typical"} {
-        write_spef $views/ifu.spef
-        write_abstract_lef -bloat_occupied_layers $views/ifu.lef.raw
-        write_seven_layer_abstract $views/ifu.lef.raw $views/ifu.lef
-        file delete $views/ifu.lef.raw
-        write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $views/ifu.v
+    write_timing_model -library_name ifu_$corner $build/ifu_${corner}_late_only.lib
+    set margins [model_check_margins]
+    unset_timing_derate
+    set spreads [model_output_spreads]
+    foreach {side file} [list late ifu_$corner early ifu_${corner}_early] {
+        write_model_side $build/ifu_${corner}_late_only.lib $views/$file.lib $file $side $margins $spreads
     }
 }

@@ -10,6 +10,21 @@ set model_lib $views/ifu_$corner.lib
 if {[info exists ::env(MODEL_LIB)]} {
     set model_lib [file normalize $::env(MODEL_LIB)]
 }
+
+# the early library
+# The model's clock-to-output arcs of the earliest paths are in a library of
+# their own beside it (flow/views.tcl), read with read_liberty -min. The
+# delivered views must have it. A model given by MODEL_LIB without one beside
+# it, as release 1.0's, is read alone for both sides.
+set early_lib [file rootname $model_lib]_early.lib
+if {[info exists ::env(MODEL_ROLE)] && $::env(MODEL_ROLE) eq "wrapper"} {
+    set early_lib $::env(MODEL_EARLY_LIB)
+} elseif {![file exists $early_lib]} {
+    if {![info exists ::env(MODEL_LIB)]} {
+        error "[file tail $early_lib] is missing beside [file tail $model_lib]"
+    }
+    set early_lib ""
+}
 set out $root/build/checks/timing_model
 set out_shown build/checks/timing_model
 if {[info exists ::env(MODEL_OUT)]} {
@@ -18,15 +33,19 @@ if {[info exists ::env(MODEL_OUT)]} {
 }
 file mkdir $out
 
-# tolerance
-# The model keeps one delay where the block times an early and a late one
-# (5% each way in the SDC), so a port's slack may differ by 10% of its path.
-# The 5 ps cover the model's ideal driver into a lumped pin load against the
-# block's driver into the routed wire, and a port within them needs no path
-# traced. A model of another corner or database is off by a fifth or more of
-# each path.
+# tolerances
+# Setup may differ by 10% of the port's path plus 5 ps. The 5 ps cover the
+# model's driver into a lumped pin load against the block's driver into the
+# routed wire, and a port within them needs no path traced. A model of
+# another corner or database is off by a fifth or more of each path.
+# A model that reads more hold slack than the block may be 3 ps out and no
+# more, because its early side carries the block's own derated paths
+# (flow/views.tcl) and that much slack at a neighbour is all it may lose.
+# Less hold slack than the block costs margin but hides no miss, so that side
+# keeps the setup tolerance.
 set tolerance_fraction 0.10
 set tolerance_ps 5.0
+set hold_tolerance_ps 3.0
 
 # A port that reaches no pin has no required time, and the timer then reports
 # its arrival against zero as slack, so such a port counts as unconstrained.
@@ -73,7 +92,12 @@ if {[info exists ::env(MODEL_ROLE)] && $::env(MODEL_ROLE) eq "wrapper"} {
     read_lef $views/ifu.lef
     set process [dict get {slow SS typical TT fast FF} $corner]
     read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${process}_nldm_220122.lib.gz
-    read_liberty $model_lib
+    if {$early_lib eq ""} {
+        read_liberty $model_lib
+    } else {
+        read_liberty -max $model_lib
+        read_liberty -min $early_lib
+    }
 
     # ports as the model declares them
     set channel [open $model_lib r]
@@ -228,6 +252,7 @@ foreach line $left_out {
 set ::env(MODEL_ROLE) wrapper
 set ::env(MODEL_LIB) $model_lib
 set ::env(MODEL_OUT) $out
+set ::env(MODEL_EARLY_LIB) $early_lib
 file delete $out/${corner}_model.tsv
 if {[catch {exec openroad -no_init -exit -threads 4 [info script] >& $out/${corner}_wrapper.log} message]} {
     puts "FAIL the model in its wrapper ($out_shown/${corner}_wrapper.log): $message"
@@ -305,17 +330,21 @@ dict for {name entry} $block_table {
         }
         incr compared
         set difference [expr {$model_slack - $block_slack}]
-        if {abs($difference) <= $tolerance_ps} {
-            continue
+        set check_limit $hold_tolerance_ps
+        if {$check eq "setup" || $difference < 0} {
+            if {abs($difference) <= $tolerance_ps} {
+                continue
+            }
+            if {!$traced} {
+                set limit [expr {$tolerance_fraction * [port_path $name $direction] + $tolerance_ps}]
+                set traced 1
+            }
+            set check_limit $limit
         }
-        if {!$traced} {
-            set limit [expr {$tolerance_fraction * [port_path $name $direction] + $tolerance_ps}]
-            set traced 1
-        }
-        if {abs($difference) > $limit} {
+        if {abs($difference) > $check_limit} {
             set verdict outside
             lappend outside [format "%s %s: %.1f ps in the block, %.1f ps in the model (%+.1f, limit %.1f)" \
-                $name $check $block_slack $model_slack $difference $limit]
+                $name $check $block_slack $model_slack $difference $check_limit]
         }
     }
     puts $report [join [list $name $direction $block_setup $model_setup $block_hold $model_hold [format %.1f $limit] $verdict] "\t"]
