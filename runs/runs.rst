@@ -529,3 +529,15 @@ From C1 on, clocks are propagated through the built trees.
      - 238b3fa, a clean clone with an empty HOME
      - .ci/run
      - pass in 2,807 s, beside CL4's first ECO round (14 threads of detailed routing)
+   * - C8
+     - working tree before 11c3220 (the tree stage without the input port nets left alone), on CL4's 3_3_place.odb in a scratch folder
+     - clock trees with the port registers brought into their windows, shift hold, global route
+     - every port register group inside its window at SS (-26.1 to +41.5 ps); 6,678 hold buffers, 128 of them HB cells between a west input port and its buffer; global route +1.34 ps setup, hold -18.5 ps after the incremental route (runs/c8_port_windows.rst)
+   * - C9
+     - 11c3220, on CL4's 3_3_place.odb in a scratch folder
+     - the same, and `make check-port-clocks` on its tree stage and on a tree with the fill registers made late
+     - PASS at SS and TT, line registers +22.4 to +29.8 ps at SS; the bad tree fails (303 fill registers outside); no HB cell on a west input port net; global route +0.24 ps setup and +5.06 ps hold with 144 hold buffers, 780,270 um (runs/c8_port_windows.rst)
+   * - VM2
+     - eda9bd2, on CL4's 5_2_detail_route.odb as build/flow/6_final.odb
+     - timing models of three corners with their early libraries, each through scripts/check_timing_model.tcl, and release 1.0's late-only model at FF as a bad input
+     - all three pass; hold of the model minus the block's at most +1.4 ps (median +1.4 at FF, +1.2 at TT, 0.0 at SS) against +16.7 ps at FF and +32.5 at SS for release 1.0's model, which fails on all 2,700 ports (runs/vm2_timing_models.rst)
