@@ -43,8 +43,10 @@ proc net_shapes {} {
 remove_fillers
 set before [net_shapes]
 set masters {}
+set locations {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set locations [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental
 
@@ -85,15 +87,15 @@ dict for {name arrival} $arrivals {
         if {$net eq "" || $driver eq ""} {
             break
         }
-        set input [get_pins -quiet [get_full_name [get_cells -of_objects $driver]]/A]
-        if {$input eq ""} {
+        set driver_input [get_pins -quiet [get_full_name [get_cells -of_objects $driver]]/A]
+        if {$driver_input eq ""} {
             break
         }
         set db_net [sta::sta_to_db_net $net]
         if {[get_property $sink slew_max] > $split_slew && $db_net ni $work} {
             lappend work $db_net
         }
-        set sink $input
+        set sink $driver_input
     }
 }
 
@@ -197,9 +199,211 @@ while {[llength $work]} {
 }
 puts "$split_count clock nets split in all"
 
+# change list
+# ECO_CHANGES may name a Tcl file of the commands below, for a functional
+# change made on a routed database. A new cell goes near its point (in um)
+# and is legalised into free sites below, where every cell already placed is
+# locked.
+proc eco_add_cell {name master x y} {
+    set block [ord::get_db_block]
+    set library_master [[ord::get_db] findMaster $master]
+    if {$library_master eq "NULL"} {
+        error "change list: no master $master"
+    }
+    if {[$block findInst $name] ne "NULL"} {
+        error "change list: cell $name exists"
+    }
+    set inst [odb::dbInst_create $block $library_master $name]
+    set dbu [$block getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    puts "change list: $name ($master) near $x $y"
+}
+
+proc eco_add_net {name} {
+    set block [ord::get_db_block]
+    if {[$block findNet $name] ne "NULL"} {
+        error "change list: net $name exists"
+    }
+    odb::dbNet_create $block $name
+    puts "change list: net $name"
+}
+
+proc eco_pin {cell pin} {
+    set inst [[ord::get_db_block] findInst $cell]
+    if {$inst eq "NULL"} {
+        error "change list: no cell $cell"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "change list: $cell has no pin $pin"
+    }
+    return $iterm
+}
+
+proc eco_connect {cell pin net_name} {
+    set net [[ord::get_db_block] findNet $net_name]
+    if {$net eq "NULL"} {
+        error "change list: no net $net_name"
+    }
+    set iterm [eco_pin $cell $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+    puts "change list: $cell/$pin on $net_name"
+}
+
+proc eco_disconnect {cell pin} {
+    [eco_pin $cell $pin] disconnect
+    puts "change list: $cell/$pin off its net"
+}
+
+if {[info exists ::env(ECO_CHANGES)] && $::env(ECO_CHANGES) ne ""} {
+    source $::env(ECO_CHANGES)
+}
+
+# extracted wires for unchanged nets and estimates for the rest
+# OpenSTA replaces a corner's parasitics on each read_spef, estimates
+# included, so the sections of the changed nets in the estimator's own SPEF
+# go into the copy of the extracted one, in its units. Nets in the extracted
+# SPEF are mostly index references into its name map, and both files escape
+# dots and brackets, so names are compared without backslashes.
+proc spef_units {file} {
+    set scale {FF 1e-15 PF 1e-12 NF 1e-9 UF 1e-6 OHM 1.0 KOHM 1e3}
+    set units {}
+    set input [open $file r]
+    while {[gets $input line] >= 0 && ![string match {[*]PORTS*} $line] && ![string match {[*]NAME_MAP*} $line]} {
+        if {[regexp {^\*([CR])_UNIT (\S+) (\S+)} $line -> kind value unit]} {
+            dict set units $kind [expr {$value * [dict get $scale $unit]}]
+        }
+    }
+    close $input
+    return $units
+}
+
+proc write_round_spef {extracted estimated target left_out} {
+    set names {}
+    foreach name $left_out {
+        dict set names [string map {\\ {}} $name] 1
+    }
+
+    # sections of the changed nets from the estimates
+    set from [spef_units $estimated]
+    set to [spef_units $extracted]
+    set cap_scale [expr {[dict get $from C] / [dict get $to C]}]
+    set res_scale [expr {[dict get $from R] / [dict get $to R]}]
+    set sections {}
+    set estimates 0
+    set part ""
+    set input [open $estimated r]
+    while {[gets $input line] >= 0} {
+        if {[string match {[*]D_NET *} $line]} {
+            lassign [split $line " "] keyword net total
+            if {[dict exists $names [string map {\\ {}} $net]]} {
+                lappend sections "$keyword $net [format %.6g [expr {$total * $cap_scale}]]"
+                set part CONN
+                incr estimates
+            }
+            continue
+        }
+        if {$part eq ""} {
+            continue
+        }
+        if {$line in {*CONN *CAP *RES}} {
+            set part [string range $line 1 end]
+        } elseif {$line eq "*END"} {
+            set part ""
+        } elseif {$part ne "CONN" && $line ne ""} {
+            set fields [split $line " "]
+            set value [lindex $fields end]
+            set value [expr {$value * ($part eq "CAP" ? $cap_scale : $res_scale)}]
+            set line [join [lreplace $fields end end [format %.6g $value]] " "]
+        }
+        lappend sections $line
+    }
+    close $input
+
+    # the extracted wires without the changed nets
+    set indices {}
+    set in_map 0
+    set skipping 0
+    set left 0
+    set input [open $extracted r]
+    set output [open $target w]
+    while {[gets $input line] >= 0} {
+        if {$skipping} {
+            if {[string match {[*]END*} $line]} {
+                set skipping 0
+            }
+            continue
+        }
+        if {[string match {[*]D_NET *} $line]} {
+            set net [lindex [split $line " "] 1]
+            if {[string match {[*][0-9]*} $net]} {
+                set skipping [dict exists $indices $net]
+            } else {
+                set skipping [dict exists $names [string map {\\ {}} $net]]
+            }
+            if {$skipping} {
+                incr left
+                continue
+            }
+        } elseif {$line eq "*NAME_MAP"} {
+            set in_map 1
+        } elseif {$in_map && [regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} {
+            if {[dict exists $names [string map {\\ {}} $name]]} {
+                dict set indices $index 1
+            }
+        } elseif {$in_map && $line ne ""} {
+            set in_map 0
+        }
+        puts $output $line
+    }
+    close $input
+    puts $output ""
+    puts $output [join $sections \n]
+    close $output
+    return [list $left $estimates]
+}
+
+# parasitics for repair
+# The splits and the change list come before the estimates, and each corner
+# reads the extracted wires of the unchanged nets with the estimates of the
+# changed ones, so that every net keeps its name without EST-0104 and no
+# changed net is read with the wires of its old pins.
+set edited [net_shapes]
+set left_out {}
+dict for {name pins} $edited {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        lappend left_out $name
+    }
+}
+foreach name [dict keys $before] {
+    if {![dict exists $edited $name]} {
+        lappend left_out $name
+    }
+}
+estimate_parasitics -placement -spef_file $build/${output}_estimate.spef
+foreach corner {slow fast} {
+    set estimate $build/${output}_estimate_$corner.spef
+    set round_spef $build/${output}_repair_$corner.spef
+    lassign [write_round_spef $build/$input.spef $estimate $round_spef $left_out] left estimated
+    puts "$corner: [llength $left_out] nets changed before repair, $left left out of the extracted wires, $estimated estimated"
+    read_spef -corner $corner $round_spef
+    file delete $estimate $round_spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# repair with the margins of the last edits
+# These rounds are the last edits before sign-off, and the nets they change
+# are timed on placement estimates until sign-off extracts them. CL3's last
+# round repaired to these margins (5 ps setup, 8 ps hold), and sign-off then
+# read 5.3 ps less setup slack than its own extraction and +7.4 ps of hold.
 repair_design
-repair_timing -setup -setup_margin 0 -max_passes 5
-repair_hold 5 2
+repair_timing -setup -setup_margin 5 -max_passes 5
+repair_hold 8 2
 
 # only new and resized cells move
 # A register that legalisation had moved beside a new buffer lost every
@@ -222,6 +426,32 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+# cells that moved
+set kept 0
+set movers {}
+dict for {name location} $locations {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    if {[$inst getLocation] eq $location} {
+        incr kept
+    } elseif {[[$inst getMaster] getName] ne [dict get $masters $name]} {
+        dict incr movers resized
+    } elseif {$name in $split_placed} {
+        dict incr movers {clock drivers}
+    } else {
+        dict incr movers other
+    }
+}
+set new_cells 0
+foreach inst [$block getInsts] {
+    if {![dict exists $locations [$inst getName]]} {
+        incr new_cells
+    }
+}
+puts "$kept cells kept their places, $new_cells added, moved: [expr {[dict size $movers] ? $movers : "none"}]"
+
 # nets whose pins changed or moved lose their wires and are routed again
 set after [net_shapes]
 set rerouted 0
@@ -237,6 +467,19 @@ dict for {name pins} $after {
     incr rerouted
 }
 puts "$rerouted nets to route again"
+set added 0
+foreach name [dict keys $after] {
+    if {![dict exists $before $name]} {
+        incr added
+    }
+}
+set gone {}
+foreach name [dict keys $before] {
+    if {![dict exists $after $name]} {
+        lappend gone $name
+    }
+}
+puts "$added nets added, [llength $gone] gone: $gone"
 global_route -end_incremental
 
 # fill and route
@@ -256,7 +499,7 @@ check_placement -verbose
 # point. The router's message names the pin; the wires of every net on that
 # cell are taken out and the route is run again, up to three times. tee runs
 # its command without substitution, so the command goes to it as a list.
-set_thread_count 14
+set_thread_count [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : 14}]
 for {set try 1} {1} {incr try} {
     set failed [catch {
         tee -variable route_log [list detailed_route -droute_end_iter 30 \
