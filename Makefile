@@ -22,7 +22,7 @@ floorplan: $(FLOW)/2_5_pin_place.odb
 place: $(FLOW)/3_3_place.odb
 cts: $(FLOW)/4_1_cts.odb
 views: build/views/.built
-route: $(FLOW)/5_6_close.odb
+route: $(FLOW)/5_4_eco.odb
 gds: $(FLOW)/6_final.gds
 ci-flow: check-flow
 
@@ -75,20 +75,19 @@ $(eval $(call stage,5_2_detail_route,detail_route,$(FLOW)/5_1_global_route.odb))
 $(FLOW)/5_2_detail_route.def: $(FLOW)/5_2_detail_route.odb ;
 
 # ECO rounds, each on the routed wires of the stage before
+# A round given a change list (third argument) applies it before repairing.
+# The rounds without one clear ECO_CHANGES, so that none reads a list from the
+# environment.
 define eco_round
-$(eval $(call stamp,$(2),flow/eco.tcl $(STAGE_INPUTS) flow/hold.tcl $(FLOW)/$(1).odb $(FLOW)/$(1).def))
+$(eval $(call stamp,$(2),flow/eco.tcl $(STAGE_INPUTS) flow/hold.tcl $(FLOW)/$(1).odb $(FLOW)/$(1).def $(3)))
 $(FLOW)/$(2).odb: $(STAMPS)/$(2).sha256
 	@mkdir -p $(LOGS)
-	ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) -log $(LOGS)/$(2).log flow/eco.tcl
+	ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_CHANGES=$(3) $(OPENROAD) -log $(LOGS)/$(2).log flow/eco.tcl
 $(FLOW)/$(2).def: $(FLOW)/$(2).odb ;
 endef
 $(eval $(call eco_round,5_2_detail_route,5_3_eco))
 $(eval $(call eco_round,5_3_eco,5_4_eco))
-$(eval $(call stage,5_5_port_clocks,port_clocks,$(FLOW)/5_4_eco.odb $(FLOW)/5_4_eco.def flow/hold.tcl))
-$(FLOW)/5_5_port_clocks.def: $(FLOW)/5_5_port_clocks.odb ;
-$(eval $(call stage,5_6_close,eco_close,$(FLOW)/5_5_port_clocks.odb $(FLOW)/5_5_port_clocks.def flow/hold.tcl))
-$(FLOW)/5_6_close.def: $(FLOW)/5_6_close.odb ;
-$(eval $(call stage,6_final,final,$(FLOW)/5_6_close.odb $(FLOW)/5_6_close.def))
+$(eval $(call stage,6_final,final,$(FLOW)/5_4_eco.odb $(FLOW)/5_4_eco.def))
 $(FLOW)/6_final.def $(FLOW)/6_final.v: $(FLOW)/6_final.odb ;
 
 # GDS on the seven-layer map, from the final DEF and the kit's cell GDS

@@ -106,12 +106,6 @@ Make reruns a stage only when the hash of one of its inputs changes (build/flow/
    * -
      - flow/eco.tcl, second round, on the first round's wires
      - 5_4_eco.odb, .def, .spef
-   * -
-     - flow/port_clocks.tcl (port registers brought back within the port skew limit, hold and setup repair, routing of the touched nets)
-     - 5_5_port_clocks.odb, .def, .spef
-   * -
-     - flow/eco_close.tcl (setup and hold repair on the port-clock stage's wires, routing of the touched nets)
-     - 5_6_close.odb, .def, .spef
    * - `make gds`
      - flow/final.tcl, scripts/stream_gds.py
      - 6_final.odb, .def, .v and .gds
@@ -125,6 +119,18 @@ Make reruns a stage only when the hash of one of its inputs changes (build/flow/
 scripts/check_placed.tcl reads both SDC files and fails on any object they name that does not exist, on any finding of check_setup in `func`, on check_placement and on check_power_grid for either net.
 In `shift` it leaves out check_setup's unclocked and unconstrained findings, since OpenSTA passes no clock edge through a clock gate whose test enable is held at 1.
 scripts/check_floorplan.tcl holds the databases to this document: utilization within half a point of 46%, a 2:1 die, every feed point within 20 nm of the chip's lattice, macro orientations and sides, keep-outs and channels, every port on its edge and span, complete and balanced scan chains, every clock gate opened by `test_mode`, SLVT at most 25% of cells, and nothing above M7.
+
+The ECO rounds are the only stages that edit a routed database, and the second round is the last edit before sign-off.
+A round first splits the slow clock nets and applies its change list, and then makes placement estimates for every net.
+Each corner then reads one SPEF that holds the extracted parasitics of the stage before for every net whose pins did not change and the estimates for every net whose pins did, since OpenSTA replaces a corner's parasitics on each read.
+Changed and new nets are thus timed on estimates and every other net on its routed wires, and no net is renamed.
+Setup is repaired to a margin of 5 ps and hold to 8 ps.
+These are the margins of CL3's last round, after which sign-off (S8) read 5.3 ps less setup slack than the round's own extraction and hold at +7.4 ps.
+Every cell that is not new, resized or a moved clock driver is locked while the others are legalised, and every net whose pins changed loses its wires and is routed again.
+
+A change list is a Tcl file of `eco_add_cell`, `eco_add_net`, `eco_connect` and `eco_disconnect` commands for a functional change on a routed database, given to a round as the third argument of `eco_round` in the Makefile (ECO_CHANGES).
+A new cell is placed in free sites near the point that the list gives, and no placed cell moves for it.
+tests/cases/eco/one_buffer.tcl adds one buffer on a net with 480 ps of setup slack on CL4's detailed-routed database (E8, runs/e8_one_eco.rst).
 
 Outline
 -------
@@ -427,9 +433,7 @@ The integration notes give both insertion delays.
 The port budgets count from the mean arrival of `clk` at all its registers, and every port register must lie within 5% of the period (58.8 ps) of that mean.
 The tree builder balances the gated branches with chains of BUFx12 (`delaybuf_*`) above their clock gates, and cts.tcl trims that chain only on the ungated tree.
 In CL3 the chains above the gates of the line generator, the even bank's frame registers and the FTQ commit registers left 294 port registers up to 85 ps late, and the gated fill registers of the miss unit came up to 79 ps early (runs/cl3_clean_signoff.rst).
-flow/port_clocks.tcl therefore runs after the ECO rounds on their extracted wires.
-It takes out the lowest balancing buffer above a late port register whose branch holds no macro, puts BUFx12 cells in at the highest driver above an early one whose branch holds no register after the mean, and repeats while any port register lies more than 55 ps from the mean in the flow's own SS timing, which reads about 9% above sign-off's.
-The hold buffers ahead of the registers that move earlier are taken out before hold is repaired again.
+Bringing those registers back within the limit belongs to the clock-tree stage, and after routing the tree changes only where the ECO rounds split a slow clock net.
 
 Scan
 ----

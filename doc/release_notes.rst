@@ -74,8 +74,15 @@ They were not: the `set_drive 0` of flow/views.tcl leaves the SDC's BUFx2 drivin
 b5f6032 wrote the models with ideal ports, and the comparison with the block's own timing on CL4's routed database showed those to be a median 12.8 ps optimistic in setup at SS, so flow/views.tcl went back to the driving cell and writes the same models as 1.0 (runs/cl4_rebuild.rst).
 The integration notes now say how the models count the driver and how optimistic their hold slack is.
 
+flow/eco.tcl is now the only script that edits a routed database, and the route goes from detailed routing through its two rounds (5_3_eco, 5_4_eco) to the final stage.
+flow/port_clocks.tcl and flow/eco_close.tcl are removed, and with them the renaming of port nets.
+A round makes its own edits before the placement estimates and then reads the extracted wires of the stage before for every net whose pins did not change, so no net is renamed.
+Both rounds repair with the margins of the last round of 1.0 (doc/floorplan.rst), and a round can apply a change list for a functional change on a routed database.
+Bringing the port registers within the port skew limit belongs to the clock-tree stage.
+One round was tried on CL4's detailed-routed database (E8, runs/e8_one_eco.rst), and the flow with these changes has not been run to sign-off.
+
 Pending
 ~~~~~~~
 
 signoff/pending is empty.
-The project's own open items are listed in the README: the renaming of port nets between flow/port_clocks.tcl and flow/eco_close.tcl and their copies of the routing part of flow/eco.tcl, and Rumur not installed by scripts/install_deps.sh.
+The project's own open items are listed in the README: a sign-off run of the flow with one ECO script, and Rumur not installed by scripts/install_deps.sh.
