@@ -499,8 +499,14 @@ check_placement -verbose
 # point. The router's message names the pin; the wires of every net on that
 # cell are taken out and the route is run again, up to three times. tee runs
 # its command without substitution, so the command goes to it as a list.
+# A round that changed no net keeps its wires and skips the router, whose
+# every pass builds all of the die's workers and costs about 90 minutes here
+# however few nets it has to route (runs/dr1_route_time.rst).
 set_thread_count [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : 14}]
-for {set try 1} {1} {incr try} {
+if {!$rerouted && !$new_cells} {
+    puts "no net changed, so the round does not route"
+}
+for {set try 1} {$rerouted || $new_cells} {incr try} {
     set failed [catch {
         tee -variable route_log [list detailed_route -droute_end_iter 30 \
             -output_drc $build/${output}_drc.rpt -verbose 1]

@@ -541,3 +541,19 @@ From C1 on, clocks are propagated through the built trees.
      - eda9bd2, on CL4's 5_2_detail_route.odb as build/flow/6_final.odb
      - timing models of three corners with their early libraries, each through scripts/check_timing_model.tcl, and release 1.0's late-only model at FF as a bad input
      - all three pass; hold of the model minus the block's at most +1.4 ps (median +1.4 at FF, +1.2 at TT, 0.0 at SS) against +16.7 ps at FF and +32.5 at SS for release 1.0's model, which fails on all 2,700 ports (runs/vm2_timing_models.rst)
+   * - E8
+     - 91ed201, on a copy of CL4's 5_2_detail_route.odb, router on 8 threads
+     - one repair round of the single ECO script, and dry runs of the second round and of a change list
+     - 52 clock nets split, 1,148 cells added, 69,963 of 70,005 cells in place, no net renamed, 2,330 nets routed again to 0 markers in 1 h 56 min; on its extracted wires -29.41 ps setup and -17.92 ps hold, for the second round (runs/e8_one_eco.rst)
+   * - CI11
+     - 1469642, a clean clone with an empty HOME
+     - .ci/run
+     - pass in 2,167 s, beside E8's route; synthesis and placement byte-identical to CL4's
+   * - DR1
+     - CL4's logs and E8's route
+     - where detailed routing spends its time: per iteration, markers by layer, a profile of an ECO route, and the first tenth of an iteration with routing cells of twice the size
+     - 90.5% of an ECO route's first pass in building the die's workers; the larger cells gained nothing in the first tenth (runs/dr1_route_time.rst)
+   * - DR2
+     - 1469642's flow with M2 and M3 at 60% and 55% in the global route, on C9's 4_2_shift_hold.odb
+     - global route and the first iteration of detailed routing on 14 threads
+     - no overflow, 780,686 um, +0.14 / +5.02 ps; 21,993 markers in 31.8 min against CL4's 23,294 in 35.1 min; not taken (runs/dr1_route_time.rst)

@@ -5,11 +5,15 @@ It queues fetch blocks from the branch predictor in a fetch target queue, reads 
 Misses and prefetches go to the L2, and the L2's 288-bit fill bus to the load-store unit passes through the block in one register stage.
 The block is one flat level, `ifu`, on ASAP7 with M8 and M9 removed, at 850 MHz.
 
-It is **signed off**: `make signoff SIGNOFF_ARGS=--record` in the clean clone CL3 ended SIGNOFF PASS (run S8, 27 checks passing, none open) with every own check passing, at commit b9d07b8, which is release 1.0 (doc/release_notes.rst names each release by its commit).
+Release 1.0 is **signed off**: `make signoff SIGNOFF_ARGS=--record` in the clean clone CL3 ended SIGNOFF PASS (run S8, 27 checks passing, none open) with every own check passing, at commit b9d07b8 (doc/release_notes.rst names each release by its commit).
 CL3 started at 97a4054 and was resumed at each later commit that changed a stage's script, from the first stage whose content stamp changed (runs/cl3_clean_signoff.rst).
-An uninterrupted `make signoff` on a new machine (CL4, at b5f6032, whose stage scripts are those of b9d07b8) repeated CL3's figures to the last digit through global routing and its detailed routing to one via, and was in the first ECO round when this README was written (runs/cl4_rebuild.rst).
+`signoff run signoff/ifu.toml --release` on the same database (run R1) also ended SIGNOFF PASS, with 28 checks passing, the record among them.
 The outline was fixed at RTL freeze (313.74 x 156.87 um, 45.9% at the floorplan), and the RTL is that of commit f3eb025.
-`signoff run signoff/ifu.toml --release` on the same database (run R1, in CL3 at b9d07b8 with S8's runs/signoff.csv) also ended SIGNOFF PASS, with 28 checks passing, the record among them; lock is not applicable in a clone without the locked copy beside it.
+
+Release 1.1, a respin of the same RTL, outline and pins, is in preparation on main and is **not signed off**.
+Its clock tree brings every port register into its clock window at its own stage (runs/c8_port_windows.rst), one ECO script edits the routed database without renaming a net (runs/e8_one_eco.rst), and the timing models carry an early library for hold (runs/vm2_timing_models.rst).
+These were tried on databases kept from CL4, a clean run of 1.0's flow on this machine (runs/cl4_rebuild.rst), but no `make signoff` has yet run at a 1.1 commit, so 1.0 stays the release and every figure in the table below is 1.0's.
+What stands in the way of 1.1 is that clean run, which takes about eight and a half hours here (runs/dr1_route_time.rst).
 
 ![Routed layout](doc/images/routed.png)
 
@@ -17,7 +21,7 @@ The routed block of run CL3, drawn by `make picture` from its final DEF: the lin
 
 ## Targets against results
 
-Every figure below comes from sign-off run S8, the `signoff run` of `make signoff SIGNOFF_ARGS=--record` in the clean clone CL3 at commit b9d07b8, except the SLVT share (`make check-final` in the same run) and `make ci` (CI8, a clean clone of 3d594e5 with an empty HOME, whose flow files are those of b9d07b8).
+Every figure below is release 1.0's and comes from sign-off run S8, the `signoff run` of `make signoff SIGNOFF_ARGS=--record` in the clean clone CL3 at commit b9d07b8, except the SLVT share (`make check-final` in the same run) and `make ci` (CI8, a clean clone of 3d594e5 with an empty HOME, whose flow files are those of b9d07b8).
 Power, and the timing of paths through the SRAM macros, rest on the macros' typical-only models and are estimates.
 
 | Target | Limit | Result | Run |
@@ -42,28 +46,32 @@ Power, and the timing of paths through the SRAM macros, rest on the macros' typi
 ## What is closed and what is open
 
 Closed:
-- Sign-off at the new outline: S8 passes every check with signoff/pending empty, and runs/signoff.csv is its record. The way there (S5 to S8) is in runs/cl3_clean_signoff.rst: the tree builder's balancing buffers had put 597 port registers outside the port-skew limit, and flow/port_clocks.tcl brings them back, followed by a last repair round (flow/eco_close.tcl) on its extracted wires.
+- Release 1.0 at the new outline: S8 passes every check with signoff/pending empty, and runs/signoff.csv is its record (runs/cl3_clean_signoff.rst).
+- The clock tree meets the port window at its own stage (1.1, C9): flow/cts.tcl takes balancing buffers out above late port registers and puts buffers in above early ones until every group lies in the window derived for it in doc/floorplan.rst, and `make check-port-clocks` holds the stage to those windows at SS and TT. On CL4's placement the line registers came from +46.6 to +54.0 ps to +22.4 to +29.8 ps after the mean, and the fill registers from -60.3 to -17.0 ps (runs/c8_port_windows.rst).
+- Hold delay at the input ports: the resizer leaves the input port nets alone from the tree stage on, so no HB cell sits between a port and its buffer (0 on the west ports at C9's tree stage, 123 at CL4's), and the delay goes on the loads that need it.
+- One ECO script (1.1): flow/eco.tcl is the only script that edits a routed database; the port-clock stage and the last repair round are gone, and no net is renamed or named back. A round times its changed nets on placement estimates and every other net on the extracted wires of the stage before, all under their own names, and a round that changes no net does not route. It can also apply a change list with every placed cell kept in place. One round on CL4's detailed-routed database (E8) kept 69,963 of 70,005 cells in place and every net name, and routed its 2,330 changed nets to 0 markers (runs/e8_one_eco.rst).
+- The timing models carry the early side (1.1, VM2): flow/views.tcl writes the check arcs from the block's own derated paths and ifu_<corner>_early.lib, read with `read_liberty -min`, with the clock-to-output arcs of the earliest paths. On CL4's detailed-routed database the hold side read at most 1.4 ps more slack than the block at every corner, against 16.7 ps at FF and 32.5 ps at SS for release 1.0's model, and the model check now allows 3 ps of hold optimism, which 1.0's model fails on every port (runs/vm2_timing_models.rst).
 - The outline at RTL freeze, with the centre column 105.82 um wide, the feed points on the chip's 40 um lattice within 20 nm, and the fill bus aligned bit for bit, all held by scripts/check_floorplan.tcl (CI7, and on the routed database in S8's `make check-final`).
-- Repeatable synthesis and placement: `splitnets` followed by `sort` removed the netlist's dependence on the environment and the checkout's path, and clean clones give byte-identical netlists and databases through placement (SD1 to SD5, CI4 and CL2, CI5 and CL3; runs/rb1_rebuild.rst). CL1's 2,459 hold buffers came from the other netlist that its empty environment gave.
+- Repeatable synthesis and placement: clean clones give byte-identical netlists and databases through placement (SD1 to SD5, CI4 and CL2, CI5 and CL3, CI9 and CL4; runs/rb1_rebuild.rst).
 - The routing check serves the seven-layer stack with the kit's V9 via kept on M7 (RT1, and S8's routing check, 7 of 7 items).
-- The ECO stages take the cells of DRT-1231 from the router's own message and route again, with no register named in a script.
-- The timing models keep the func SDC's BUFx2 driving cell. Written with ideal ports instead (b5f6032), their setup read a median 12.8 ps optimistic at SS against the block's own timing, since write_timing_model counts the driver's slew and not its delay; with the driving cell it read within 1.5 ps (VM1, runs/cl4_rebuild.rst). The `set_drive 0` that was meant to make the ports ideal did nothing and is gone, and the integration notes no longer say the ports are driven ideally.
-- The hand-off views from CL3's database, with their checks passing in S8's make: SDC of both modes standing alone, the abstract on M1 to M7, the timing models of three corners compared port by port with the block's own timing, and the pin order of each edge, equal to the committed files in doc/pins.
-- The grid description with feed points and currents from S8 (doc/integration.rst, doc/grid_feeds.rst), and the layout picture from CL3's final DEF (scripts/layout_image.py).
-- `make ci` within its 20-minute aim: CI8 took 837 s alone on the machine, with global placement 6.7 minutes, and gave byte-identical databases to CL3's through placement. CI5 to CI7, each run beside a CL3 stage, took 1,578 to 1,941 s, and the earlier attempts to shorten placement are in runs/rb1_rebuild.rst.
+- The ECO rounds take the cells of DRT-1231 from the router's own message and route again, with no register named in a script.
+- The timing models keep the func SDC's BUFx2 driving cell, since write_timing_model counts the driver's slew and not its delay (VM1, runs/cl4_rebuild.rst).
+- The hand-off views of release 1.0 from CL3's database, with their checks passing in S8's make, the grid description with feed points and currents from S8 (doc/integration.rst, doc/grid_feeds.rst), and the layout picture from CL3's final DEF.
+- `make ci` within its 20-minute aim alone on the machine: CI8 took 837 s, and runs beside a routing stage took 1,578 to 2,807 s.
 - The L2 message model with the refused beat's second request (R16) and the failed demand fill (R18): 3,174,104 states in 126 s (doc/models.rst).
 - Mutant survivors 16 and 19 are caught by bound checks in `make check-internal` (doc/models.rst and runs/runs.rst, F7). Sign-off's mutant check cannot see bound checks, so its draw still shows 28 of 30, which passes its bar.
 
 Open:
-- The margins of S8 are thin: +1.6 ps of setup at SS on the enqueue bypass into the even line registers, and +1.8 ps of removal on `rst_n` in `shift` at FF. CL4 repeated the stages through global routing exactly and detailed routing to one via, but its ECO rounds and the stages after them had not ended, so a rebuild could still miss by a few picoseconds.
-- flow/port_clocks.tcl renames the nets of the input ports whose hold buffers it removes, which write_verilog cannot write, and flow/eco_close.tcl names them back; both repeat the routing part of flow/eco.tcl. They belong in one ECO script, which needs the ECO rounds to run again.
-- The timing models are optimistic on `rst_n` and `axi_rst_n` by about one insertion delay, since write_timing_model credits the clock latency to their latency-free bound; the view check lists them without comparing them, and the integration notes say to time them against the block's bound.
-- The timing models keep one delay for each arc, the late one, so their hold slack at a port is optimistic: by up to 16.7 ps at FF (median 8.6 ps) on CL4's detailed-routed database (VM1). The integration notes ask the neighbours for that margin. The models were measured there, not on the signed-off database.
+- Release 1.1 is not signed off. No `make signoff` has run at a 1.1 commit, so the new tree has not been routed and its port skew at sign-off is unmeasured. The ECO script has run one round on CL4's database only (E8): on its own extracted wires that round read -29.4 ps of setup (`commit_valid[1]` to `bp_ready` through a new HB4xp67 after the port's buffer, placed halfway along 34 um of wire, 185 ps at SS) and -17.9 ps of hold, for the second round to repair, and the second round's margins (5 ps setup, 8 ps hold) are unproven on this flow. The first round added 1,092 hold cells against 292 in the 1.0 flow's round, and why was not traced.
+- `make signoff` takes about eight and a half hours on this machine against an aim of 4.5, so it does not fit one session. Detailed routing takes three hours on 14 threads and each ECO round about 90 minutes, since the router builds every worker of the die in each pass however few nets changed (90% of an ECO route's first pass in E8's profile). The two stages that 1.1 removes routed the whole die again each. Giving M2 and M3 less of the global route cut the first iteration's markers and time by only 6% (DR2), and was not taken (runs/dr1_route_time.rst).
+- The margins of S8 are thin: +1.6 ps of setup at SS on the enqueue bypass into the even line registers, and +1.8 ps of removal on `rst_n` in `shift` at FF.
+- The timing models are optimistic on `rst_n` and `axi_rst_n` by about the insertion delay to the synchronisers (250 and 310 ps at SS, 148 and 178 ps at FF in VM2), since write_timing_model credits the clock latency to their latency-free bound; the view check lists them without comparing them, and the integration notes say to time them against the block's bound.
+- The timing models' input hold arcs read a few picoseconds less slack than the block (median 3.5 ps at FF, 6.9 ps at SS), cause not traced. VM2 measured the models on CL4's detailed-routed database, not on a signed-off one.
 - The L2 model shows that a fill with both an error and a refused beat is still requested again, costing an L2 round trip whose answer cannot be installed, and the interface does not say what an error on the other beat of a request sent again does (the RTL keeps it). The models leave out what doc/models.rst lists, among them the pipeline model's second bank, second set and invalidate command.
 - DRC in S8 and R1 ran the kit's deck on 103 of the die's 512 windows, as `signoff` draws them, and the RTL comparison rests on 20,000 random cycles for 15 of its 31,908 points (write-data bits of the odd tag macro). Neither was widened.
 - Rumur comes from Debian's `rumur` package, which scripts/install_deps.sh does not install, since CI does not run the models.
 
-Own checks, beside `signoff` (`make signoff` runs them all beside the sign-off run): `make check-scan` (shift through every chain of the routed netlist), `make check-reset-x` (four-state Icarus run on the synthesized netlist), `make check-clocks` (insertion delay of both trees within 30 ps at every corner), `make check-final` (utilization, SLVT share, feed points, fill bus, macros, pins, chains and layers on the routed database), `make check-internal` (the bench with bound checks on the FTQ enqueue stage and the replay registers) and `make check-views` (SDC, abstract and timing models). Skew at the port registers is measured by `signoff` itself. Flat timing across a hierarchy does not apply: the block is one flat level. Each own check was seen to fail once on a bad input made by a script in tests/cases/bad_inputs: the scan simulation on a netlist with one scan enable tied low (`FAIL chain 3: 123 of 256 bits wrong after 1343 shifts`), the reset run on a netlist whose `bp_ready` register loads X during reset (`FAIL 170.0 ns, both released, cycle 1: bp_ready = 0000000x`), the clock check on C1's database with the `axi_clk` root buffers bypassed (`FAIL slow: axi_clk minus clk mean insertion -198.1 ps (limit 30)`), check_floorplan.tcl on a database with one data macro turned to R0 and on E7's database, whose feed points lie off the lattice and whose fill bits are apart (`FAIL VDD feed point at (18.752, 139.515) um is 0.278 um off the lattice`, `FAIL lsu_fill_in[1] enters -0.048 um from where lsu_fill_out[1] leaves`), the bound checks on hand-made copies of mutants 16 and 19, the view checks on an SDC that sources a file, an abstract with a pin on M8 and the slow model read at FF (`FAIL timing model ifu_fast.lib at fast`), and the grid table's generator on an IR file with a line cut short.
+Own checks, beside `signoff` (`make signoff` runs them all beside the sign-off run): `make check-scan` (shift through every chain of the routed netlist), `make check-reset-x` (four-state Icarus run on the synthesized netlist), `make check-clocks` (insertion delay of both trees within 30 ps at every corner), `make check-port-clocks` (every port register of `clk` inside its clock window at the end of the tree stage, at SS and TT), `make check-final` (utilization, SLVT share, feed points, fill bus, macros, pins, chains and layers on the routed database), `make check-internal` (the bench with bound checks on the FTQ enqueue stage and the replay registers) and `make check-views` (SDC, abstract and timing models). Skew at the port registers after routing is measured by `signoff` itself. Flat timing across a hierarchy does not apply: the block is one flat level. Each own check was seen to fail once on a bad input made by a script in tests/cases/bad_inputs: the scan simulation on a netlist with one scan enable tied low (`FAIL chain 3: 123 of 256 bits wrong after 1343 shifts`), the reset run on a netlist whose `bp_ready` register loads X during reset (`FAIL 170.0 ns, both released, cycle 1: bp_ready = 0000000x`), the clock check on C1's database with the `axi_clk` root buffers bypassed (`FAIL slow: axi_clk minus clk mean insertion -198.1 ps (limit 30)`), check_floorplan.tcl on a database with one data macro turned to R0 and on E7's database, whose feed points lie off the lattice and whose fill bits are apart (`FAIL VDD feed point at (18.752, 139.515) um is 0.278 um off the lattice`, `FAIL lsu_fill_in[1] enters -0.048 um from where lsu_fill_out[1] leaves`), the bound checks on hand-made copies of mutants 16 and 19, the view checks on an SDC that sources a file, an abstract with a pin on M8, the slow model read at FF (`FAIL timing model ifu_fast.lib at fast`) and release 1.0's late-only model at FF (`bp_ready hold: 70.3 ps in the block, 79.7 ps in the model (+9.4, limit 3.0)`), the port window check on a tree with three buffers added after the fill clock gate (`FAIL fill: 303 of 304 port registers outside -30.0 to 45.0 ps at slow`), and the grid table's generator on an IR file with a line cut short.
 
 ## Use
 
@@ -75,10 +83,10 @@ Tools: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-s
 | `make signoff` | Every stage to GDS and the views, then `signoff run signoff/ifu.toml` in full beside every own check (`SIGNOFF_ARGS=--record` writes runs/signoff.csv) |
 | `make platform` | build/platform/asap7, the kit without M8, M9, V7 and V8, with the V9 via kept on M7 |
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage; a stage is redone only when its inputs' content changes |
-| `make cts`, `make route`, `make gds` | Clock trees; routing with the two ECO rounds, the port-clock stage and the last repair round; the final database, DEF, netlist and GDS |
-| `make views` | Hand-off views in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, pin order of each edge (compared with doc/pins) |
+| `make cts`, `make route`, `make gds` | Clock trees with the port registers in their windows; routing with the two ECO rounds of flow/eco.tcl; the final database, DEF, netlist and GDS |
+| `make views` | Hand-off views in build/views: GDS, LEF, Liberty at SS, TT and FF with an early library for each, netlist, SPEF, SDC of both modes, pin order of each edge (compared with doc/pins) |
 | `make check-flow` | OpenROAD's checks and the floorplan and scan checks on the placed database |
-| `make check-scan`, `check-reset-x`, `check-clocks`, `check-final`, `check-internal`, `check-views` | The own checks, one at a time; `make check-views-bad` runs the view checks on their bad inputs |
+| `make check-scan`, `check-reset-x`, `check-clocks`, `check-port-clocks`, `check-final`, `check-internal`, `check-views` | The own checks, one at a time; `make check-views-bad` and `make check-port-clocks-bad` run the view checks and the port window check on their bad inputs |
 | `make model` | The two protocol models, outside CI |
 | `make picture`, `make grid-table GRID_RUN=...` | The layout picture, and doc/grid_feeds.rst from the routed database and the named sign-off run |
 | `make ir-estimate` | Static drop estimate on the placed database |
