@@ -22,7 +22,7 @@ floorplan: $(FLOW)/2_5_pin_place.odb
 place: $(FLOW)/3_3_place.odb
 cts: $(FLOW)/4_1_cts.odb
 views: build/views/.built
-route: $(FLOW)/5_4_eco.odb
+route: $(FLOW)/5_5_eco.odb
 gds: $(FLOW)/6_final.gds
 ci-flow: check-flow
 
@@ -87,7 +87,10 @@ $(FLOW)/$(2).def: $(FLOW)/$(2).odb ;
 endef
 $(eval $(call eco_round,5_2_detail_route,5_3_eco))
 $(eval $(call eco_round,5_3_eco,5_4_eco))
-$(eval $(call stage,6_final,final,$(FLOW)/5_4_eco.odb $(FLOW)/5_4_eco.def))
+# The third round is for what the second's route leaves inside the repair
+# margins. With nothing to repair it changes no net and does not route.
+$(eval $(call eco_round,5_4_eco,5_5_eco))
+$(eval $(call stage,6_final,final,$(FLOW)/5_5_eco.odb $(FLOW)/5_5_eco.def))
 $(FLOW)/6_final.def $(FLOW)/6_final.v: $(FLOW)/6_final.odb ;
 
 # GDS on the seven-layer map, from the final DEF and the kit's cell GDS

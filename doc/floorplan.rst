@@ -106,6 +106,9 @@ Make reruns a stage only when the hash of one of its inputs changes (build/flow/
    * -
      - flow/eco.tcl, second round, on the first round's wires
      - 5_4_eco.odb, .def, .spef
+   * -
+     - flow/eco.tcl, third round, on the second round's wires, routing only if it changes a net
+     - 5_5_eco.odb, .def, .spef
    * - `make gds`
      - flow/final.tcl, scripts/stream_gds.py
      - 6_final.odb, .def, .v and .gds
@@ -120,7 +123,8 @@ scripts/check_placed.tcl reads both SDC files and fails on any object they name 
 In `shift` it leaves out check_setup's unclocked and unconstrained findings, since OpenSTA passes no clock edge through a clock gate whose test enable is held at 1.
 scripts/check_floorplan.tcl holds the databases to this document: utilization within half a point of 46%, a 2:1 die, every feed point within 20 nm of the chip's lattice, macro orientations and sides, keep-outs and channels, every port on its edge and span, complete and balanced scan chains, every clock gate opened by `test_mode`, SLVT at most 25% of cells, and nothing above M7.
 
-The ECO rounds are the only stages that edit a routed database, and the second round is the last edit before sign-off.
+The ECO rounds are the only stages that edit a routed database, and the third round is the last edit before sign-off.
+In 1.0 every route of changed nets left new misses on its extracted wires (runs/cl3_clean_signoff.rst), so a third round repairs what the second round's route leaves inside the margins, and with nothing to repair it changes no net and keeps the wires.
 A round first splits the slow clock nets and applies its change list, and then makes placement estimates for every net.
 Each corner then reads one SPEF that holds the extracted parasitics of the stage before for every net whose pins did not change and the estimates for every net whose pins did, since OpenSTA replaces a corner's parasitics on each read.
 Changed and new nets are thus timed on estimates and every other net on its routed wires, and no net is renamed.

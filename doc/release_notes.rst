@@ -74,12 +74,12 @@ Main holds the changes for release 1.1, a respin of the same RTL (f3eb025), outl
 
 * The clock-tree stage brings every port register of `clk` into the window of its group (doc/floorplan.rst, Clocks), by taking balancing buffers out above late branches and putting buffers in above early ones, and `make check-port-clocks` holds the stage to the windows at SS and TT. On CL4's placement the line registers moved from +46.6 to +54.0 ps after the mean to +22.4 to +29.8, and the fill registers from -60.3 to -17.0 ps (C9, runs/c8_port_windows.rst).
 * The resizer leaves the input port nets alone from the tree stage on, so hold delay goes after a port's buffer and on the loads that need it, not between the port and its buffer.
-* flow/eco.tcl is the only script that edits a routed database, and the route goes from detailed routing through its two rounds (5_3_eco, 5_4_eco) to the final stage. flow/port_clocks.tcl and flow/eco_close.tcl are removed, and with them the renaming of port nets. A round makes its own edits before the placement estimates and then reads the extracted wires of the stage before for every net whose pins did not change, so no net is renamed. Both rounds repair with the margins of the last round of 1.0, a round that changes no net does not route, and a round can apply a change list for a functional change on a routed database. One round was tried on CL4's detailed-routed database (E8, runs/e8_one_eco.rst).
+* flow/eco.tcl is the only script that edits a routed database, and the route goes from detailed routing through its three rounds (5_3_eco, 5_4_eco, 5_5_eco) to the final stage. flow/port_clocks.tcl and flow/eco_close.tcl are removed, and with them the renaming of port nets. A round makes its own edits before the placement estimates and then reads the extracted wires of the stage before for every net whose pins did not change, so no net is renamed. Every round repairs with the margins of the last round of 1.0, a round that changes no net does not route, and a round can apply a change list for a functional change on a routed database. One round was tried on CL4's detailed-routed database (E8, runs/e8_one_eco.rst).
 * The timing models carry the early side: the check arcs come from the block's own derated paths, and ifu_<corner>_early.lib, read with `read_liberty -min`, holds the clock-to-output arcs of the earliest paths. On CL4's detailed-routed database the hold side read at most 1.4 ps optimistic against 16.7 ps at FF for 1.0's models, and the model check allows 3 ps of hold optimism, which 1.0's models fail (VM2, runs/vm2_timing_models.rst).
 * The 1.0 integration notes said that the timing models were written with the ports driven ideally. They were not: the `set_drive 0` of flow/views.tcl left the SDC's BUFx2 driving cell in place, and the models carry it, which matches the block's setup better than ideal ports did (VM1, runs/cl4_rebuild.rst).
 * A release is named by its commit, and no tag is claimed.
 
-The time of `make signoff` on this machine is about eight and a half hours, above the aim of 4.5, because of the router's cost per pass over the die (runs/dr1_route_time.rst).
+The time of `make signoff` on this machine is close to nine hours, above the aim of 4.5, because of the router's cost per pass over the die (runs/dr1_route_time.rst).
 
 Pending
 ~~~~~~~

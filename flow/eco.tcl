@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] hold.tcl]
 set ::clock_tree_built 1
 
 # one round, from the routed database before it
-# The first round starts from detailed routing and the second from the first,
-# so the second repairs on wires that the first routed.
+# The first round starts from detailed routing and each later one from the
+# round before, so it repairs on wires that the round before routed.
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 read_stage $input

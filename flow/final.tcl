@@ -7,7 +7,7 @@ foreach vt {L R SL} {
 }
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_64x256.lef
-read_def $build/5_4_eco.def
+read_def $build/5_5_eco.def
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $platform/setRC.tcl
@@ -27,7 +27,7 @@ write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/6_final.v
 # Sign-off extracts the parasitics again; these are the flow's own.
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_4_eco.spef
+    read_spef -corner $corner $build/5_5_eco.spef
 }
 report_design_area
 report_tns

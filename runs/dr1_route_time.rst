@@ -78,10 +78,10 @@ What changed
 ------------
 
 Release 1.1 removes the two stages after the ECO rounds (the port-clock stage and the last repair round), each of which routed again over the whole die (45 and 38 minutes in CL3, about twice that here).
-An ECO round that changes no net no longer routes.
+An ECO round that changes no net no longer routes, which lets a third round stand behind the second at the cost of one extraction when it finds nothing to repair.
 The clock tree now meets the port window at its own stage (runs/c8_port_windows.rst), which is what the two removed stages were for.
 
-The expected time of `make signoff` at 1.1 on this machine is about eight and a half hours: 60 minutes to global routing, 180 for detailed routing, about 95 for each ECO round that changes nets, 35 for the final database and the views, and about 45 for the sign-off run.
+The expected time of `make signoff` at 1.1 on this machine is close to nine hours: 60 minutes to global routing, 180 for detailed routing, about 95 for each of the first two ECO rounds and 15 for a third that finds nothing to repair, 35 for the final database and the views, and about 45 for the sign-off run.
 That is above the aim of 4.5 hours.
 What limits it is the router's work per pass over the whole die: detailed routing alone takes three hours on 14 threads here (84 minutes on the machine of CL3), and each ECO round adds one to two passes of that cost.
 DR2 tried fewer markers on M2 and M3 at their cause, the global route's use of the two layers.

@@ -13,7 +13,7 @@ The outline was fixed at RTL freeze (313.74 x 156.87 um, 45.9% at the floorplan)
 Release 1.1, a respin of the same RTL, outline and pins, is in preparation on main and is **not signed off**.
 Its clock tree brings every port register into its clock window at its own stage (runs/c8_port_windows.rst), one ECO script edits the routed database without renaming a net (runs/e8_one_eco.rst), and the timing models carry an early library for hold (runs/vm2_timing_models.rst).
 These were tried on databases kept from CL4, a clean run of 1.0's flow on this machine (runs/cl4_rebuild.rst), but no `make signoff` has yet run at a 1.1 commit, so 1.0 stays the release and every figure in the table below is 1.0's.
-What stands in the way of 1.1 is that clean run, which takes about eight and a half hours here (runs/dr1_route_time.rst).
+What stands in the way of 1.1 is that clean run, which takes close to nine hours here (runs/dr1_route_time.rst).
 
 ![Routed layout](doc/images/routed.png)
 
@@ -62,8 +62,8 @@ Closed:
 - Mutant survivors 16 and 19 are caught by bound checks in `make check-internal` (doc/models.rst and runs/runs.rst, F7). Sign-off's mutant check cannot see bound checks, so its draw still shows 28 of 30, which passes its bar.
 
 Open:
-- Release 1.1 is not signed off. No `make signoff` has run at a 1.1 commit, so the new tree has not been routed and its port skew at sign-off is unmeasured. The ECO script has run one round on CL4's database only (E8): on its own extracted wires that round read -29.4 ps of setup (`commit_valid[1]` to `bp_ready` through a new HB4xp67 after the port's buffer, placed halfway along 34 um of wire, 185 ps at SS) and -17.9 ps of hold, for the second round to repair, and the second round's margins (5 ps setup, 8 ps hold) are unproven on this flow. The first round added 1,092 hold cells against 292 in the 1.0 flow's round, and why was not traced.
-- `make signoff` takes about eight and a half hours on this machine against an aim of 4.5, so it does not fit one session. Detailed routing takes three hours on 14 threads and each ECO round about 90 minutes, since the router builds every worker of the die in each pass however few nets changed (90% of an ECO route's first pass in E8's profile). The two stages that 1.1 removes routed the whole die again each. Giving M2 and M3 less of the global route cut the first iteration's markers and time by only 6% (DR2), and was not taken (runs/dr1_route_time.rst).
+- Release 1.1 is not signed off. No `make signoff` has run at a 1.1 commit, so the new tree has not been routed and its port skew at sign-off is unmeasured. The ECO script has run one round on CL4's database only (E8): on its own extracted wires that round read -29.4 ps of setup (`commit_valid[1]` to `bp_ready` through a new HB4xp67 after the port's buffer, placed halfway along 34 um of wire, 185 ps at SS) and -17.9 ps of hold, for the second round to repair, and the margins of the later rounds (5 ps setup, 8 ps hold) are unproven on this flow. The first round added 1,092 hold cells against 292 in the 1.0 flow's round, and why was not traced.
+- `make signoff` takes close to nine hours on this machine against an aim of 4.5, so it does not fit one session. Detailed routing takes three hours on 14 threads and each ECO round about 90 minutes, since the router builds every worker of the die in each pass however few nets changed (90% of an ECO route's first pass in E8's profile). The two stages that 1.1 removes routed the whole die again each. Giving M2 and M3 less of the global route cut the first iteration's markers and time by only 6% (DR2), and was not taken (runs/dr1_route_time.rst).
 - The margins of S8 are thin: +1.6 ps of setup at SS on the enqueue bypass into the even line registers, and +1.8 ps of removal on `rst_n` in `shift` at FF.
 - The timing models are optimistic on `rst_n` and `axi_rst_n` by about the insertion delay to the synchronisers (250 and 310 ps at SS, 148 and 178 ps at FF in VM2), since write_timing_model credits the clock latency to their latency-free bound; the view check lists them without comparing them, and the integration notes say to time them against the block's bound.
 - The timing models' input hold arcs read a few picoseconds less slack than the block (median 3.5 ps at FF, 6.9 ps at SS), cause not traced. VM2 measured the models on CL4's detailed-routed database, not on a signed-off one.
@@ -83,7 +83,7 @@ Tools: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-s
 | `make signoff` | Every stage to GDS and the views, then `signoff run signoff/ifu.toml` in full beside every own check (`SIGNOFF_ARGS=--record` writes runs/signoff.csv) |
 | `make platform` | build/platform/asap7, the kit without M8, M9, V7 and V8, with the V9 via kept on M7 |
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage; a stage is redone only when its inputs' content changes |
-| `make cts`, `make route`, `make gds` | Clock trees with the port registers in their windows; routing with the two ECO rounds of flow/eco.tcl; the final database, DEF, netlist and GDS |
+| `make cts`, `make route`, `make gds` | Clock trees with the port registers in their windows; routing with the ECO rounds of flow/eco.tcl, the third of which routes only if it changes a net; the final database, DEF, netlist and GDS |
 | `make views` | Hand-off views in build/views: GDS, LEF, Liberty at SS, TT and FF with an early library for each, netlist, SPEF, SDC of both modes, pin order of each edge (compared with doc/pins) |
 | `make check-flow` | OpenROAD's checks and the floorplan and scan checks on the placed database |
 | `make check-scan`, `check-reset-x`, `check-clocks`, `check-port-clocks`, `check-final`, `check-internal`, `check-views` | The own checks, one at a time; `make check-views-bad` and `make check-port-clocks-bad` run the view checks and the port window check on their bad inputs |
