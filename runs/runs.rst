@@ -557,3 +557,7 @@ From C1 on, clocks are propagated through the built trees.
      - 1469642's flow with M2 and M3 at 60% and 55% in the global route, on C9's 4_2_shift_hold.odb
      - global route and the first iteration of detailed routing on 14 threads
      - no overflow, 780,686 um, +0.14 / +5.02 ps; 21,993 markers in 31.8 min against CL4's 23,294 in 35.1 min; not taken (runs/dr1_route_time.rst)
+   * - CI13
+     - d663496, a clean clone with an empty HOME
+     - .ci/run
+     - pass in 2,200 s, beside the dry run and route of E8's second round; synthesis and placement byte-identical to CL4's

@@ -41,7 +41,7 @@ Power, and the timing of paths through the SRAM macros, rest on the macros' typi
 | Power on the workload | reported | 70.9 mW (estimate), 52.5 mW of it in the macros | S8 |
 | DRC, LVS, equivalence, gate simulation | pass | pass, pass, pass, pass | S8 |
 | Coverage, mutants | 90%; 85% and 70% | 100% lines, 99.4% branches; 28 of 30 (93.3%) and 20 of 20 | S8 |
-| `make ci` | about 20 minutes | 837 s (14 minutes) alone on the machine; 1,578 to 2,807 s beside a CL3 or CL4 stage | CI8; CI5 to CI7, CI9, CI10 |
+| `make ci` | about 20 minutes | 837 s (14 minutes) alone on the machine; 1,578 to 2,807 s beside a routing stage | CI8; CI5 to CI7, CI9 to CI11, CI13 |
 
 ## What is closed and what is open
 
