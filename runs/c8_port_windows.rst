@@ -104,6 +104,7 @@ Results
 At TT, C9's groups lie between -20.2 and +38.6 ps, the line registers at +12.7 to +19.1, and none is outside; CL4's tree had 303 fill registers and one other register outside at TT.
 The check ended `PASS port clock windows` at SS and at TT on C9 and `FAIL port clock windows at slow: 3 failures` on CL4's tree.
 On a copy of C9's tree with three BUFx12 added after the fill clock gate (tests/cases/bad_inputs/port_window_fill_late.tcl) it ended `FAIL fill: 303 of 304 port registers outside -30.0 to 45.0 ps at slow`.
+C10 ran the same through make in CI13's clean clone at d663496 (`make check-port-clocks check-port-clocks-bad`): its tree stage database was byte-identical to C9's, the check passed with C9's figures, and `check-port-clocks-bad` passed because the bad tree failed.
 
 .. list-table:: Tree stage, shift hold and global route
    :header-rows: 1

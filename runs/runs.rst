@@ -561,3 +561,7 @@ From C1 on, clocks are propagated through the built trees.
      - d663496, a clean clone with an empty HOME
      - .ci/run
      - pass in 2,200 s, beside the dry run and route of E8's second round; synthesis and placement byte-identical to CL4's
+   * - C10
+     - d663496, in CI13's clean clone after its placement
+     - `make check-port-clocks check-port-clocks-bad`, which builds the tree stage through make
+     - 4_1_cts.odb byte-identical to C9's; PASS at SS and TT with C9's figures; the late fill tree fails as it must (`FAIL fill: 303 of 304 port registers outside -30.0 to 45.0 ps at slow`); 1,411 s
