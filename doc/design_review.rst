@@ -174,3 +174,43 @@ R15 to R20 come from a second reading of the plan after the RTL was written. R15
      - Cycle 205: the odd slot carries the line of index 7, where the line of index 6 was expected
 
 R5 and R9 are timing and floorplan findings, so their bench cases are functional stand-ins: the ITLB request must come from a register, and each bank must compare against its own frame.
+
+Release 1.1
+-----------
+
+The plan for release 1.1 (the port window met by the clock-tree stage, one ECO script, the timing models' hold side and a flow that rebuilds in one session) was read against the released design before the work started, and changed before it began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A clean run does not fit a session, and a bug met first in the clean run restarts it: CL4's detailed routing took 181 minutes against CL3's 84, and CL3's first ECO try stopped on ODB-0269 after 63 minutes
+     - High
+     - The new tree stage and the ECO script are tried first on databases kept from CL4, the route time is read at its cause, and a run that a session stops is resumed at the same commit
+     - C8 to C10 (tree), E8 (ECO round), DR1 and DR2 (route time); the clean run is still to come
+   * - V2
+     - The model check cannot see the models' hold optimism: its tolerance is 10% of the path plus 5 ps, at least 27 ps at FF, against 16.7 ps measured
+     - High
+     - An early library per corner carries the earliest paths, and the check allows 3 ps of hold optimism
+     - VM2: release 1.0's late-only model fails on every port
+   * - V3
+     - Spare cells would break scan (every scan flop must be on a chain) and the rule that every cell serves the function
+     - High
+     - No spare cells. A functional change is made as an ECO that puts new cells in free sites and moves no placed cell
+     - E8's change-list dry run (tests/cases/eco/one_buffer.tcl)
+   * - V4
+     - Pulling the line registers to the mean costs S8's worst setup path, which passed only with their clock 20 to 30 ps after the mean
+     - High
+     - Each group of port registers has its own window; the line registers' starts 10 ps after the mean (doc/floorplan.rst, Clocks)
+     - C9 and C10: line registers at +22.4 to +29.8 ps at SS
+   * - V5
+     - Renaming cannot be removed just by moving the read: parasitics read before the edits leave changed nets bare, estimates made first stop with EST-0104, and a changed net that keeps its name gets its old wires
+     - Medium
+     - Edit, estimate, then read per corner the extracted SPEF without the changed nets' sections and with their estimated ones
+     - E8: no net renamed, no EST-0104, changed nets carry estimated wire
