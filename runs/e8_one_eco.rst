@@ -190,6 +190,10 @@ The dry-run copy ran once more on E8's output (ECO_INPUT=5_3_eco), as the second
      - 515
      - 246
 
+The second round was then started in full at 02:23 (ECO_INPUT=5_3_eco, ECO_OUTPUT=5_4_eco, 8 threads), on the same script.
+Its repair gave the dry run's figures to the number (71,148 cells kept, 119 added, 246 nets to route again, none gone).
+When this record was written at 04:00, its router had left 1,483 violations after the first iteration (40 min) and 531 after the second (37 min), and was in the third.
+
 Margins
 -------
 
@@ -201,7 +205,7 @@ Whether they are enough after the second round here was not measured.
 Not run
 -------
 
-The second round was not routed, so neither 5_4_eco nor 6_final nor a sign-off run exists for this flow, and the margins are unproven on it.
+The second round's route had not ended when this record was written, so neither 5_4_eco nor 6_final nor a sign-off run exists for this flow yet, and the margins are unproven on it.
 The change-list round ran as a dry run only, without filler, routing or extraction.
 The trial used a copy of CL4's database and the router at 8 threads against the Makefile's 14 for these rounds, so its route time is not the flow's.
 No bad input was made for the change-list commands, which stop the round with an error on a missing cell, pin, net or master or on a name that exists.
