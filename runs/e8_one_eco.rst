@@ -198,14 +198,14 @@ Margins
 -------
 
 The first round's own estimates read +4.50 ps of setup and +8.01 ps of hold, and its extraction -29.41 ps and -17.92 ps, so a margin does not cover the first round, whose 2,330 changed nets include the split clock nets.
-The second round changes far less (119 cells, 246 nets in the dry run), and it is the last edit before sign-off, so its margins have to cover the error of its own estimates.
+The second round changes far less (119 cells, 246 nets in the dry run), and it was the last edit before sign-off when E8 ran, so its margins have to cover the error of its own estimates. d663496 later put a third round behind it, which routes only if the second leaves something inside the margins.
 Both rounds keep 5 ps of setup and 8 ps of hold, the margins of CL3's last round, which is the only round whose result has been through sign-off (S8, +1.6 ps of setup and +7.4 ps of hold).
 Whether they are enough after the second round here was not measured.
 
 Not run
 -------
 
-The second round's route had not ended when this record was written, so neither 5_4_eco nor 6_final nor a sign-off run exists for this flow yet, and the margins are unproven on it.
+The second round's route had not ended when this record was written and was stopped in its third iteration at 04:00, so neither 5_4_eco nor 6_final nor a sign-off run exists for this flow yet, and the margins are unproven on it.
 The change-list round ran as a dry run only, without filler, routing or extraction.
 The trial used a copy of CL4's database and the router at 8 threads against the Makefile's 14 for these rounds, so its route time is not the flow's.
 No bad input was made for the change-list commands, which stop the round with an error on a missing cell, pin, net or master or on a name that exists.
