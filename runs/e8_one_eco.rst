@@ -78,9 +78,30 @@ After the second dry run's read the split and changed clock nets carried estimat
 Every net name of the database before the round is still there after it.
 
 Hold repair reports 40 buffers in RSZ-0032 and in its table, but the round adds 1,148 cells: the 52 split drivers, the 4 setup buffers and 1,092 cells named `hold*`, each with a net of its own.
-Whether the earlier round's 292 was counted the same way was not checked.
-Where the 1,224 hold endpoints come from, against 265 in the earlier round, was not traced either.
-The worst of them lie at the inputs of the odd bank's data macros (`u_bank_odd.u_data_1.u_macro/wd_in[126]`, -35.6 ps), and the split clock nets, which the earlier round timed with no wire, now carry their estimates.
+Whether the earlier round's 292 was counted the same way was not checked, but its area grew by 0.1% against E8's 0.5%, which fits about 290 HB4xp67 cells against about 1,090.
+The worst hold endpoints lie at the inputs of the odd bank's data macros (`u_bank_odd.u_data_1.u_macro/wd_in[126]`, -35.6 ps).
+
+Where the 1,224 hold endpoints come from was traced afterwards (HT1) with a copy of flow/eco.tcl that stops where repair starts, on CL4's 5_2_detail_route, one session on 8 threads beside CL5's placement.
+It listed every FF hold endpoint under 10 ps on the extracted wires alone and again at the start of repair:
+
+.. list-table:: FF hold endpoints under the margin (HT1)
+   :header-rows: 1
+
+   * - Endpoints
+     - Under 5 ps
+     - Under 8 ps
+   * - Extracted wires of 5_2, before any edit
+     - 111
+     - 218
+   * - Start of repair, after the splits, changed nets on estimates
+     - 982
+     - 1,224
+
+Two causes add up.
+The round repairs to 8 ps where the earlier first round repaired to 5 ps, which doubles the endpoints on the extracted wires alone.
+The larger part comes from the clock nets that the round changes, which are now timed on their estimates: of the 1,224 endpoints 634 are write-data and address pins of the ten macros and 590 are registers (324 in the FTQ).
+Over the endpoints in both lists the required time at the even bank's data macros rose by 17.2 to 19.3 ps (46 pins of `u_data_0` by 19.3 ps), at the FTQ by up to 46.8 ps and at the output registers by up to 22.6 ps, with the arrivals nearly unchanged, so their capture clocks arrive later on the estimated clock nets than on the extracted ones before the splits.
+The earlier round timed the same nets with no wire at all (EST-0027), so their clocks read early there and its repair saw fewer hold misses, and its second round then found -27.74 ps of hold on the extracted wires.
 
 The change-list dry run added `eco_buffer_0` (BUFx2_ASAP7_75t_R) ahead of `_52754_/A` on `_00323_`, a net with 480 ps of setup and 89 ps of hold slack at that pin:
 

@@ -565,3 +565,7 @@ From C1 on, clocks are propagated through the built trees.
      - d663496, in CI13's clean clone after its placement
      - `make check-port-clocks check-port-clocks-bad`, which builds the tree stage through make
      - 4_1_cts.odb byte-identical to C9's; PASS at SS and TT with C9's figures; the late fill tree fails as it must (`FAIL fill: 303 of 304 port registers outside -30.0 to 45.0 ps at slow`); 1,411 s
+   * - HT1
+     - a copy of 5e5cd42's flow/eco.tcl that stops where repair starts, on CL4's 5_2_detail_route.odb
+     - FF hold endpoints under 10 ps on the extracted wires alone and at the start of the first ECO round's repair
+     - 111 and 218 endpoints under 5 and 8 ps before any edit, 982 and 1,224 at the start of repair, 634 of them macro pins; the even data macros' required times 17 to 19 ps later on the estimated clock nets (runs/e8_one_eco.rst)
