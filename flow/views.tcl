@@ -18,8 +18,15 @@ read_view_libraries $platform $corner
 # The constraints are read on the extracted wires, so the register that
 # at_mean_arrival takes as the reference is chosen on the routed clock tree.
 read_db $build/6_final.odb
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
+
+# extracted wires, read back through SPEF
+# After extract_parasitics alone the timer of a one-corner session had every
+# driver unannotated, so it timed pin loads without wires.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/views_${mode}_$corner.spef
+read_spef $build/views_${mode}_$corner.spef
+report_parasitic_annotation
 read_sdc $root/flow/constraints/ifu_$mode.sdc
 
 # the mode's SDC
@@ -98,11 +105,52 @@ proc write_seven_layer_abstract {raw path} {
 # block's derated paths, and ifu_<corner>_early.lib, read with read_liberty
 # -min, carries the clock-to-output arcs of the earliest path. OpenSTA keeps
 # only the first of two like arcs in one library, so they cannot share a file.
+# Every arc counts its clock from the clock pin. The SDC's BUFx2 on a clock
+# port adds its delay into the port's wire to the clock (24 ps at FF), and
+# write_timing_model keeps it, so the chip's timer, which drives the pin
+# itself, would count it twice. That delay is taken off each arc.
+
+# delay of the driving cell on each clock port
+# The chip's timer drives the model's clock pin into its capacitance as one
+# lump, so that is the delay to take off: the driver into the port net's
+# whole load, with the net's parasitics replaced by that load. The caller
+# reads the parasitics again. Falling arrivals count from the falling edge.
+proc clock_port_drives {} {
+    set drives {}
+    foreach clock [all_clocks] {
+        set period [get_property $clock period]
+        foreach source [get_property $clock sources] {
+            set name [get_full_name $source]
+            set loads [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"]
+            utl::redirectStringBegin
+            report_net -digits 6 $name
+            set text [utl::redirectStringEnd]
+            if {![llength $loads] || ![regexp {Total capacitance: ([0-9.]+-)?([0-9.]+)} $text -> - total]} {
+                error "clock port $name: no load or no total capacitance on its net"
+            }
+            sta::set_pi_model $source $total 0 0
+            foreach load $loads {
+                sta::set_elmore $source $load 0
+            }
+            foreach side {min max} {
+                foreach {rf edge} [list rise 0.0 fall [expr {$period / 2.0}]] {
+                    set drive [expr {[get_property [lindex $loads 0] arrival_${side}_$rf] - $edge}]
+                    if {$drive < 0.0 || $drive > 100.0} {
+                        error "clock port $name: driver delay $drive ps ($side $rf) is not the delay of one cell"
+                    }
+                    dict set drives $name $side $rf $drive
+                }
+            }
+        }
+    }
+    return $drives
+}
 
 # setup and hold margins of each input
-# These are counted as write_timing_model counts them, from the pin after the
-# driving cell to each register, against its clock arrival and library margin.
-proc model_check_margins {} {
+# Data is counted from the port's load on the path, because the timer folds
+# the driving cell's delay into the port's wire, and the clock from the clock
+# pin, each to the register against its library margin.
+proc model_check_margins {drives} {
     set clock_ports {}
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
@@ -125,8 +173,12 @@ proc model_check_margins {} {
                 set edge_rf [dict get {rise rising ^ rising fall falling v falling} [$edge transition]]
                 set related [dict get $clock_ports [get_name [$end target_clk]]]
                 set points [get_property $end points]
-                set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-                set clock_delay [sta::time_sta_ui [$end target_clk_delay]]
+                if {[llength $points] < 2} {
+                    error "$name: a path of one point to [get_full_name [$end pin]]"
+                }
+                set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 1] arrival]}]
+                set capture [dict get {max min min max} [$end min_max]]
+                set clock_delay [expr {[sta::time_sta_ui [$end target_clk_delay]] - [dict get $drives $related $capture [dict get {rising rise falling fall} $edge_rf]]}]
                 set margin [sta::time_sta_ui [$end margin]]
                 if {[$end min_max] eq "max"} {
                     set type setup_$edge_rf
@@ -177,7 +229,7 @@ proc model_output_spreads {} {
 }
 
 # one library of the model
-proc write_model_side {raw path library side margins spreads} {
+proc write_model_side {raw path library side margins spreads drives} {
     set channel [open $raw r]
     set lines [split [read $channel] "\n"]
     close $channel
@@ -186,6 +238,7 @@ proc write_model_side {raw path library side margins spreads} {
     set group {}
     set checks 0
     set moved 0
+    set shifted 0
     foreach line $lines {
         if {[regexp {^library \(\S+\) \{} $line]} {
             set line "library ($library) \{"
@@ -200,7 +253,14 @@ proc write_model_side {raw path library side margins spreads} {
             continue
         }
         set text [join $group "\n"]
-        if {![regexp {related_pin : "([^"]+)";} $text -> related] || ![regexp {timing_type : (\w+);} $text -> type]} {
+        if {![regexp {timing_type : (\w+);} $text -> type]} {
+            lappend kept {*}$group
+            set group {}
+            continue
+        }
+        if {[regexp {^(min|max)_clock_tree_path$} $type]} {
+            set related $pin
+        } elseif {![regexp {related_pin : "([^"]+)";} $text -> related]} {
             lappend kept {*}$group
             set group {}
             continue
@@ -217,19 +277,31 @@ proc write_model_side {raw path library side margins spreads} {
                     set rf ""
                     incr checks
                 }
-            } elseif {$side eq "early" && [regexp {^(rising|falling)_edge$} $type]} {
-                if {![dict exists $spreads $pin $related]} {
+            } elseif {[regexp {^(rising|falling)_edge$|^(min|max)_clock_tree_path$} $type]} {
+                if {$side eq "early" && [regexp {_edge$} $type] && ![dict exists $spreads $pin $related]} {
                     error "$pin: no earliest path from $related"
+                }
+                if {![dict exists $drives $related]} {
+                    error "$pin: $related is no clock port"
                 }
                 if {[regexp {^\s*cell_(rise|fall)\(} $line -> rf]} {
                 } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
                     set rf ""
                 } elseif {$rf ne "" && [regexp {^(\s*values\(")([^"]+)("\);)\s*$} $line -> head numbers tail]} {
-                    set spread [dict get $spreads $pin $related $rf]
-                    set numbers [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] - $spread}]}]
+                    if {[regexp {_edge$} $type]} {
+                        set edge [dict get {rising_edge rise falling_edge fall} $type]
+                        set shift [dict get $drives $related $edge]
+                        if {$side eq "early"} {
+                            set shift [expr {$shift + [dict get $spreads $pin $related $rf]}]
+                            incr moved
+                        }
+                    } else {
+                        set shift [dict get $drives $related $rf]
+                    }
+                    set numbers [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] - $shift}]}]
                     set line $head[join $numbers ,]$tail
                     set rf ""
-                    incr moved
+                    incr shifted
                 }
             }
             lappend kept $line
@@ -239,7 +311,7 @@ proc write_model_side {raw path library side margins spreads} {
     set channel [open $path w]
     puts -nonewline $channel [join $kept "\n"]
     close $channel
-    puts "timing model [file tail $path]: $checks check values from the derated paths, $moved clock-to-output tables from the earliest path"
+    puts "timing model [file tail $path]: $checks check values from the derated paths, $moved clock-to-output tables from the earliest path, $shifted clock tables without the clock driver"
 }
 
 # views that do not depend on the corner
@@ -252,20 +324,33 @@ if {$mode eq "func" && $corner eq "typical"} {
 }
 
 # timing model of the corner
-# The model is written with the SDC's BUFx2 driving cell on every input.
-# write_timing_model counts the arcs from the pin with that driver's slew but
-# without its delay, which the chip's own timer adds. Written with ideal
-# ports, the clock pins saw no slew and the arcs came out up to 12 ps short
-# at SS (runs/cl4_rebuild.rst).
+# The model is written with the SDC's BUFx2 driving cell on every input, so
+# the clock pins see its slew. Written with ideal ports, the arcs came out up
+# to 12 ps short at SS (runs/cl4_rebuild.rst). The ports' 4 fF of load stand
+# for the neighbours, which the chip's timer adds itself, so they come off
+# first: write_timing_model adds them to the input pins' capacitance and to
+# the load of every output arc. A load of 0 is not taken, and the parasitics
+# are read again, because the timer keeps the port loads that it reduced
+# them with.
 # write_timing_model's own output, the late-only model of release 1.0, stays
 # in build/flow for make check-views-bad. The spreads are taken with the
 # derates unset, because the clock-to-output arcs are nominal.
 if {$mode eq "func"} {
+    set drives [clock_port_drives]
+    read_spef $build/views_${mode}_$corner.spef
+    set margins [model_check_margins $drives]
+    set_load 0.0001 [all_inputs]
+    set_load 0.0001 [all_outputs]
+    read_spef $build/views_${mode}_$corner.spef
     write_timing_model -library_name ifu_$corner $build/ifu_${corner}_late_only.lib
-    set margins [model_check_margins]
     unset_timing_derate
     set spreads [model_output_spreads]
+    set drives {}
+    dict for {port sides} [clock_port_drives] {
+        dict set drives $port [dict get $sides max]
+        puts [format "%s: driver delay %.1f ps rising, %.1f ps falling, nominal" $port {*}[dict values [dict get $sides max]]]
+    }
     foreach {side file} [list late ifu_$corner early ifu_${corner}_early] {
-        write_model_side $build/ifu_${corner}_late_only.lib $views/$file.lib $file $side $margins $spreads
+        write_model_side $build/ifu_${corner}_late_only.lib $views/$file.lib $file $side $margins $spreads $drives
     }
 }

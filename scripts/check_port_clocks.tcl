@@ -26,7 +26,11 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
+    # the timer takes the extracted wires only through SPEF
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    file mkdir $root/build/checks
+    write_spef $root/build/checks/check_port_clocks_$corner.spef
+    read_spef $root/build/checks/check_port_clocks_$corner.spef
     puts "parasitics: extracted from the routed wires of $database"
 } else {
     set_wire_rc -clock -layer M5

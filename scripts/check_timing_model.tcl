@@ -149,7 +149,12 @@ if {[info exists ::env(MODEL_ROLE)] && $::env(MODEL_ROLE) eq "wrapper"} {
 # the block's own timing
 read_view_libraries $platform $corner
 read_db $root/build/flow/6_final.odb
+
+# the timer takes the extracted wires only through SPEF
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/${corner}_block.spef
+read_spef $out/${corner}_block.spef
+report_parasitic_annotation
 set ::clock_tree_built 1
 read_sdc $root/flow/constraints/ifu_func.sdc
 
