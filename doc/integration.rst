@@ -15,7 +15,7 @@ Of these only the pin orders are also kept in the repository, in doc/pins, becau
    * - ifu.lef
      - Abstract with outline, pins and obstructions, all on M1 to M7
    * - ifu_slow.lib, ifu_typical.lib, ifu_fast.lib
-     - Timing models at SS, TT and FF, each written in a session of its own with the func SDC's BUFx2 driving cell on every input, with the clock-to-output arcs of the latest paths
+     - Timing models at SS, TT and FF, each written in a session of its own on the extracted wires, with the clock-to-output arcs of the latest paths
    * - ifu_slow_early.lib, ifu_typical_early.lib, ifu_fast_early.lib
      - The same models with the clock-to-output arcs of the earliest paths, read beside each as its minimum library
    * - ifu.v
@@ -53,7 +53,7 @@ A model may read at most 3 ps more hold slack than the block, and otherwise diff
 The setup arcs of the model on `rst_n` and `axi_rst_n` do not match the block.
 The block bounds each reset wire by one period with the clock latency ignored (a max delay in ifu_func.sdc), and write_timing_model turns that bound into a setup check against the clock.
 The model therefore shows more setup slack on these two pins than the block has, by about the insertion delay to the synchronisers, so the timing model check lists them without comparing them.
-In VM2 the excess was 250 ps on `rst_n` and 310 ps on `axi_rst_n` at SS, and 148 and 178 ps at FF (runs/vm2_timing_models.rst).
+In VM2, on pin loads without the wires (runs/vm3_model_wires.rst), the excess was 250 ps on `rst_n` and 310 ps on `axi_rst_n` at SS, and 148 and 178 ps at FF (runs/vm2_timing_models.rst); it has not been measured on the wires.
 At the chip, the two reset wires must be timed against the block's own bound, not against the model.
 
 Timing models
@@ -68,34 +68,45 @@ Both are standard Liberty of one cell, `ifu`, with the same pins and check arcs,
    read_liberty -min ifu_fast_early.lib
 
 ifu_slow.lib with ifu_slow_early.lib serves setup at SS, ifu_fast.lib with ifu_fast_early.lib serves hold at FF, and the typical pair serves TT.
-Read alone, ifu_<corner>.lib gives the outputs a hold slack that is too large by the spread between the block's latest and earliest path to each output (up to 16.1 ps at FF in VM2).
+Read alone, ifu_<corner>.lib gives the outputs a hold slack that is too large by the spread between the block's latest and earliest path to each output (up to 16.1 ps at FF in VM2, on pin loads only).
 
 The clock-to-output arcs are nominal, and the chip's timer is expected to derate them as any cell, as the block's own SDC does (5% each way).
 The setup and hold arcs already carry the block's derates (late data against the early clock for setup, early data against the late clock for hold), so the chip must not derate the model's checks (no `set_timing_derate -cell_check` on the instance).
 The arcs count from the `clk` and `axi_clk` pins and carry the block's clock insertion, since the trees are propagated.
-The model is written with the func SDC's BUFx2 driving cell on every input.
-Its arcs count from the pin with that driver's slew but without its delay, so the chip's timer adds its own driver's delay into the model's pin capacitance, and the arcs assume an input slew close to a BUFx2's (about 40 ps at SS on the clock pins).
+The model is written with the func SDC's BUFx2 driving cell on every input and without the SDC's 4 fF port loads.
+The pin capacitances are the block's own wire and pins, and no arc holds the delay of a port's driving cell, so the chip's timer adds its own driver's delay into the model's pin capacitance and its own load on each output.
+The arcs assume an input slew close to a BUFx2's (about 40 ps at SS on the clock pins).
 
-.. list-table:: Model slack minus the block's own, median and range over 2,700 ports each side (VM2, CL4's detailed-routed database before the ECO rounds)
+.. list-table:: Model slack minus the block's own, median and range over the ports with timing on both sides (VM3, CL4's detailed-routed database before the ECO rounds)
    :header-rows: 1
 
    * - Corner
+     - Ports
      - Setup (ps)
      - Hold (ps)
-   * - SS
-     - 0.0 (-6.7 to +5.1)
-     - 0.0 (-8.0 to 0.0)
    * - TT
-     - -1.4 (-4.6 to +3.3)
-     - +1.2 (-5.3 to +1.2)
+     - 955 inputs
+     - +0.1 (0.0 to +25.2)
+     - +0.1 (-20.9 to +0.9)
+   * - TT
+     - 1,745 outputs
+     - +3.9 (+3.5 to +4.1)
+     - -3.4 (-3.6 to -3.1)
    * - FF
-     - -1.5 (-3.3 to +2.2)
-     - +1.4 (-3.7 to +1.4)
+     - 955 inputs
+     - +0.1 (0.0 to +26.9)
+     - +0.1 (-22.2 to +0.6)
+   * - FF
+     - 1,745 outputs
+     - +2.7 (+2.7 to +3.1)
+     - -2.4 (-2.8 to -2.4)
 
 A positive difference is optimistic.
-The hold side was at most 1.4 ps optimistic at any port, so a neighbour's hold check needs no more margin than that against the model.
-The hold arcs of the inputs are pessimistic by a few picoseconds (a median of 3.5 ps at FF and 6.9 ps at SS), which costs margin but hides no miss.
-These figures come from the database before the ECO rounds and are to be measured again on the signed-off one (runs/vm2_timing_models.rst).
+At SS the outputs read +5.4 ps (+5.3 to +6.3) for setup and -5.1 ps for hold, and no port was outside the check's tolerance.
+The hold side was at most 0.9 ps optimistic at any port, so a neighbour's hold check needs no more margin than that against the model.
+The setup side is optimistic at 264 inputs by more than 5 ps, up to 26.9 ps on `bp_start_0[16]`, because the wire of the port's own net is left out of their arcs (180 `lsu_fill_in` bits and 74 `bp_start_0` and `bp_start_1` bits), and at every output by 2.7 to 5.4 ps.
+A neighbour driving those inputs or capturing those outputs needs that much setup margin against the model.
+These figures come from the database before the ECO rounds and are to be measured again on the signed-off one (runs/vm3_model_wires.rst).
 Paths through the SRAM macros rest on the macros' typical-only models with a 10% derate at every corner, so their timing is an estimate.
 The two reset ports are the exception given above.
 

@@ -70,12 +70,13 @@ After 1.0
 ~~~~~~~~~
 
 Main holds the changes for release 1.1, a respin of the same RTL (f3eb025), outline and pins.
-1.1 is not released: no `make signoff` has run at one of its commits, and 1.0 (b9d07b8) stays the release and stays buildable from its own commit.
+1.1 is not released: no `make signoff` has ended at one of its commits (CL6, at a4f7514, was in detailed routing when these notes were written), and 1.0 (b9d07b8) stays the release and stays buildable from its own commit.
 
 * The clock-tree stage brings every port register of `clk` into the window of its group (doc/floorplan.rst, Clocks), by taking balancing buffers out above late branches and putting buffers in above early ones, and `make check-port-clocks` holds the stage to the windows at SS and TT. On CL4's placement the line registers moved from +46.6 to +54.0 ps after the mean to +22.4 to +29.8, and the fill registers from -60.3 to -17.0 ps (C9, runs/c8_port_windows.rst).
 * The resizer leaves the input port nets alone from the tree stage on, so hold delay goes after a port's buffer and on the loads that need it, not between the port and its buffer.
 * flow/eco.tcl is the only script that edits a routed database, and the route goes from detailed routing through its three rounds (5_3_eco, 5_4_eco, 5_5_eco) to the final stage. flow/port_clocks.tcl and flow/eco_close.tcl are removed, and with them the renaming of port nets. A round makes its own edits before the placement estimates and then reads the extracted wires of the stage before for every net whose pins did not change, so no net is renamed. Every round repairs with the margins of the last round of 1.0, a round that changes no net does not route, and a round can apply a change list for a functional change on a routed database. One round was tried on CL4's detailed-routed database (E8, runs/e8_one_eco.rst).
 * The timing models carry the early side: the check arcs come from the block's own derated paths, and ifu_<corner>_early.lib, read with `read_liberty -min`, holds the clock-to-output arcs of the earliest paths. On CL4's detailed-routed database the hold side read at most 1.4 ps optimistic against 16.7 ps at FF for 1.0's models, and the model check allows 3 ps of hold optimism, which 1.0's models fail (VM2, runs/vm2_timing_models.rst).
+* The timing models of release 1.0, and the model check, were written and compared without the block's wires: the view sessions ran the extraction but the timer never took it up, so the models timed pin loads alone. 1.1 reads the extracted wires back through SPEF in every view session and check, counts every arc from the pins without the clock ports' driver delay, which the chip's timer adds itself, and writes the models without the SDC's 4 fF port loads (VM3, runs/vm3_model_wires.rst). On CL4's detailed-routed database the hold side then read at most 0.9 ps more slack than the block, and 264 inputs up to 26.9 ps more setup slack.
 * The 1.0 integration notes said that the timing models were written with the ports driven ideally. They were not: the `set_drive 0` of flow/views.tcl left the SDC's BUFx2 driving cell in place, and the models carry it, which matches the block's setup better than ideal ports did (VM1, runs/cl4_rebuild.rst).
 * A release is named by its commit, and no tag is claimed.
 

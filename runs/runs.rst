@@ -569,3 +569,15 @@ From C1 on, clocks are propagated through the built trees.
      - a copy of 5e5cd42's flow/eco.tcl that stops where repair starts, on CL4's 5_2_detail_route.odb
      - FF hold endpoints under 10 ps on the extracted wires alone and at the start of the first ECO round's repair
      - 111 and 218 endpoints under 5 and 8 ps before any edit, 982 and 1,224 at the start of repair, 634 of them macro pins; the even data macros' required times 17 to 19 ps later on the estimated clock nets (runs/e8_one_eco.rst)
+   * - CL5
+     - 5e5cd42, a clean clone with build/ a link of its own and an empty HOME, `make signoff SIGNOFF_ARGS=--record`
+     - synthesis to the first 90 minutes of detailed routing, then stopped for VM3's fix
+     - 3_3_place.odb and 4_1_cts.odb byte-identical to C10's; stages 4, 2, 21, 3, 28, 2 and 7 minutes to global routing
+   * - VM3
+     - 5bcbc44, on CL4's 5_2_detail_route.odb as build/flow/6_final.odb
+     - timing models of three corners on the extracted wires read back through SPEF, their checks, and the late-only and other-corner models at FF
+     - every view session had timed pin loads only (66,598 unannotated drivers); on the wires all three models pass, hold at most +0.9 ps optimistic, 264 inputs up to 26.9 ps optimistic on setup; the late-only model fails on 2,232 checks (runs/vm3_model_wires.rst)
+   * - CL6
+     - a4f7514, a clean clone with build/ a link of its own and an empty HOME, `make signoff SIGNOFF_ARGS=--record`
+     - started 07:29; in detailed routing since 08:25 when this row was written
+     - the clean run of release 1.1, to be resumed at the same commit if a session stop interrupts it

@@ -1,6 +1,8 @@
 VM2: the early side of the timing models
 ========================================
 
+VM2's figures were taken without the extracted wires, which the view sessions did not read (runs/vm3_model_wires.rst), and VM3 replaces them.
+
 VM2 wrote the timing models of all three corners with flow/views.tcl as committed with this record and compared each with the block's own timing through scripts/check_timing_model.tcl.
 The database was CL4's detailed-routed 5_2_detail_route.odb, copied to build/flow/6_final.odb, so the figures are from the database before the ECO rounds and not from the signed-off one.
 The same scripts measure the signed-off database when it exists.
