@@ -198,7 +198,7 @@ The plan for release 1.1 (the port window met by the clock-tree stage, one ECO s
      - The model check cannot see the models' hold optimism: its tolerance is 10% of the path plus 5 ps, at least 27 ps at FF, against 16.7 ps measured
      - High
      - An early library per corner carries the earliest paths, and the check allows 3 ps of hold optimism
-     - VM2: release 1.0's late-only model fails on every port
+     - VM2: release 1.0's late-only model fails on every port. VM3 found both sides of the check without the block's wires and reads them back through SPEF; on the wires write_timing_model's late-only model fails on 2,232 checks and the delivered models pass
    * - V3
      - Spare cells would break scan (every scan flop must be on a chain) and the rule that every cell serves the function
      - High
