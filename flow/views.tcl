@@ -191,6 +191,37 @@ proc clock_port_drives {arrivals} {
     return $drives
 }
 
+# each clock port's reference register
+proc reference_clock_pins {} {
+    set pins {}
+    foreach clock [all_clocks] {
+        set words [at_mean_arrival [get_name $clock]]
+        set index [lsearch $words -reference_pin]
+        if {$index < 0} {
+            error "[get_name $clock] has no reference register: $words"
+        }
+        foreach source [get_property $clock sources] {
+            dict set pins [get_full_name $source] [lindex $words [expr {$index + 1}]]
+        }
+    }
+    return $pins
+}
+
+proc late_clock_arrivals {pins} {
+    sta::find_timing
+    set arrivals {}
+    dict for {port pin} $pins {
+        foreach rf {rise fall} {
+            set arrival [get_property $pin arrival_max_$rf]
+            if {![finite $arrival]} {
+                error "$port: no arrival at [get_full_name $pin]"
+            }
+            dict set arrivals $port $rf $arrival
+        }
+    }
+    return $arrivals
+}
+
 # setup and hold margins of each input
 # Data is counted from the port's first load on the path as it arrived with
 # the port net lumped, so that the wire of the port net stays in and the
@@ -412,10 +443,28 @@ if {$mode eq "func"} {
     write_timing_model -library_name ifu_$corner $build/ifu_${corner}_late_only.lib
     unset_timing_derate
     set spreads [model_output_spreads]
+
+    # clock driver in the clock tables
+    # The tables hold the driver into the routed clock net without the port
+    # load. The check's timer drives the pin lumped, port load included, but
+    # in the block that load slows the routed driver and the slew into the
+    # first clock buffer more than it slows the lumped driver (5 ps at SS).
+    # Each table is therefore moved by the lumped drive less what the port
+    # load adds at the reference register. Taking off the lumped drive alone
+    # left every output 2.6 to 6.2 ps early (VM4).
+    set references [reference_clock_pins]
+    set bare [late_clock_arrivals $references]
+    set_load 4 [get_ports [dict keys $references]]
+    read_spef $build/views_${mode}_$corner.spef
+    set loaded [late_clock_arrivals $references]
     set drives {}
     dict for {port sides} [clock_port_drives [lumped_load_arrivals [clock_sources]]] {
-        dict set drives $port [dict get $sides max]
-        puts [format "%s: driver delay %.1f ps rising, %.1f ps falling, nominal" $port {*}[dict values [dict get $sides max]]]
+        foreach rf {rise fall} {
+            set growth [expr {[dict get $loaded $port $rf] - [dict get $bare $port $rf]}]
+            dict set drives $port $rf [expr {[dict get $sides max $rf] - $growth}]
+            puts [format "%s %s: lumped driver %.1f ps, the port load adds %.1f ps at the reference register, nominal" \
+                $port $rf [dict get $sides max $rf] $growth]
+        }
     }
     foreach {side file} [list late ifu_$corner early ifu_${corner}_early] {
         write_model_side $build/ifu_${corner}_late_only.lib $views/$file.lib $file $side $margins $spreads $drives
