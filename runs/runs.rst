@@ -629,3 +629,7 @@ From C1 on, clocks are propagated through the built trees.
      - 7865f5e, a clean clone with build/ a link of its own and an empty HOME, `make signoff SIGNOFF_ARGS=--record`
      - synthesis to the first ECO round, started at 19:07, ended at 20:51 when the memory limit killed the round's stopped session
      - global routing at 19:37, detailed routing to CL7's marker at 20:33; the first round stopped with DRT-1231 on CL7's pin, and its second try, started from the stopped session, went on alone to 0 markers in seven iterations (2,948 after the first) and then stopped on a `return` outside a procedure (runs/cl7_clean_run.rst, CL8 and CL9)
+   * - VM5
+     - 9f01a1b's flow/views.tcl, on CL7's 5_4_eco.odb as build/flow/6_final.odb
+     - timing models at SS and FF and their checks, before and after the change
+     - before, every output read early as in VM4 (SS setup +5.3 to +6.2 ps, hold -5.6 to -5.0 ps), because the SDC's 4 fF on the clock port slows the block's routed driver and the slew into the first clock buffer by 15.2 ps at the reference register (SS, nominal) and the lumped driver by 10.3 ps; with the clock tables moved by the lumped driver less that growth, outputs read setup +0.1 to +0.4 ps and hold -0.6 to -0.1 ps at SS, +0.1 to +0.4 and -0.4 to -0.1 ps at FF; inputs unchanged at 0.0
