@@ -629,6 +629,10 @@ From C1 on, clocks are propagated through the built trees.
      - 7865f5e, a clean clone with build/ a link of its own and an empty HOME, `make signoff SIGNOFF_ARGS=--record`
      - synthesis to the first ECO round, started at 19:07, ended at 20:51 when the memory limit killed the round's stopped session
      - global routing at 19:37, detailed routing to CL7's marker at 20:33; the first round stopped with DRT-1231 on CL7's pin, and its second try, started from the stopped session, went on alone to 0 markers in seven iterations (2,948 after the first) and then stopped on a `return` outside a procedure (runs/cl7_clean_run.rst, CL8 and CL9)
+   * - CI18
+     - bed7e13, a clean clone with an empty HOME
+     - .ci/run
+     - pass in 1,106 s beside CL10's first stages
    * - VM5
      - 9f01a1b's flow/views.tcl, on CL7's 5_4_eco.odb as build/flow/6_final.odb
      - timing models at SS and FF and their checks, before and after the change
