@@ -389,6 +389,16 @@ From C1 on, clocks are propagated through the built trees.
      - 0 router markers after detailed route
      - 23,445 um2, 49% after the clock trees; 654,302 um and 663,240 vias after detailed route
      - :doc:`cl4_rebuild`
+   * - CL10
+     - bed7e13, a clean clone with build/ a link of its own and an empty HOME, `make signoff SIGNOFF_ARGS=--record`, uninterrupted
+     - GDS, views and sign-off run S10, 3 h 29 min on the AMD EPYC machine
+     - +0.0076 on the third round's extracted wires (flow's own)
+     - 0.00
+     - +0.0080 on the third round's extracted wires (flow's own)
+     - none after 4 extra iterations at global route, as in CL7
+     - 1 router marker after detailed route, 0 after each ECO round
+     - 49.0%; 656,919 um and 670,176 vias
+     - :doc:`cl10_release_1_1`
 
 .. list-table:: Sign-off runs
    :header-rows: 1
@@ -637,3 +647,7 @@ From C1 on, clocks are propagated through the built trees.
      - 9f01a1b's flow/views.tcl, on CL7's 5_4_eco.odb as build/flow/6_final.odb
      - timing models at SS and FF and their checks, before and after the change
      - before, every output read early as in VM4 (SS setup +5.3 to +6.2 ps, hold -5.6 to -5.0 ps), because the SDC's 4 fF on the clock port slows the block's routed driver and the slew into the first clock buffer by 15.2 ps at the reference register (SS, nominal) and the lumped driver by 10.3 ps; with the clock tables moved by the lumped driver less that growth, outputs read setup +0.1 to +0.4 ps and hold -0.6 to -0.1 ps at SS, +0.1 to +0.4 and -0.4 to -0.1 ps at FF; inputs unchanged at 0.0
+   * - S10
+     - bed7e13, CL10's final database, with `--record`
+     - `signoff run signoff/ifu.toml`, in full, in CL10's make
+     - PASS: 27 pass; setup +10.0 ps at SS, hold +1.3 ps at FF in both modes, removal +72.8 ps (`shift`, FF), port skew 49.2 ps, clock slew 50.9 ps, IR drop 2.46%; every own check passes; release 1.1 (runs/cl10_release_1_1.rst)
