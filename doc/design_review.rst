@@ -193,7 +193,7 @@ The plan for release 1.1 (the port window met by the clock-tree stage, one ECO s
      - A clean run does not fit a session, and a bug met first in the clean run restarts it: CL4's detailed routing took 181 minutes against CL3's 84, and CL3's first ECO try stopped on ODB-0269 after 63 minutes
      - High
      - The new tree stage and the ECO script are tried first on databases kept from CL4, the route time is read at its cause, and a run that a session stops is resumed at the same commit
-     - C8 to C10 (tree), E8 (ECO round), DR1 and DR2 (route time); the clean run is still to come
+     - C8 to C10 (tree), E8 (ECO round), DR1 and DR2 (route time); CL10, the clean run of release 1.1, ran without a stop in 3 h 29 min and ended SIGNOFF PASS
    * - V2
      - The model check cannot see the models' hold optimism: its tolerance is 10% of the path plus 5 ps, at least 27 ps at FF, against 16.7 ps measured
      - High

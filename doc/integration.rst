@@ -36,7 +36,7 @@ Both are on M5, 144 bits each side of the centre line with a 3 um gap at the cen
 scripts/check_floorplan.tcl fails when any bit pair is apart.
 The pin order for the neighbours' floorplans is kept in doc/pins, one file for each edge, as written by scripts/pin_order.tcl from the routed database.
 `make views` writes the files again to build/views/pins and stops when they differ from doc/pins.
-The files in doc/pins were written from CL3's database, and the views of that run matched them.
+The files in doc/pins were written from CL3's database, and the views of CL3 and of CL10 (release 1.1) matched them.
 
 In the SDC files the port budgets count from the clock arrival at one register, named by `-reference_pin`, which is the register nearest the mean arrival at TT.
 
@@ -53,7 +53,7 @@ A model may read at most 3 ps more hold slack than the block, and otherwise diff
 The setup arcs of the model on `rst_n` and `axi_rst_n` do not match the block.
 The block bounds each reset wire by one period with the clock latency ignored (a max delay in ifu_func.sdc), and write_timing_model turns that bound into a setup check against the clock.
 The model therefore shows more setup slack on these two pins than the block has, by about the insertion delay to the synchronisers, so the timing model check lists them without comparing them.
-On the extracted wires of S9's database (VM4, runs/cl7_clean_run.rst) the excess was 340 ps on `rst_n` and 322 ps on `axi_rst_n` at SS, 256 and 242 ps at TT, and 204 and 196 ps at FF.
+In the views of release 1.1 (CL10, runs/cl10_release_1_1.rst) the excess was 319 ps on `rst_n` and 322 ps on `axi_rst_n` at SS, 237 and 242 ps at TT, and 190 and 196 ps at FF.
 At the chip, the two reset wires must be timed against the block's own bound, not against the model.
 
 Timing models
@@ -77,41 +77,53 @@ The model is written with the func SDC's BUFx2 driving cell on every input and w
 The pin capacitances are the block's own wire and pins, and no arc holds the delay of a port's driving cell, so the chip's timer adds its own driver's delay into the model's pin capacitance and its own load on each output.
 The arcs assume an input slew close to a BUFx2's (about 40 ps at SS on the clock pins).
 
-.. list-table:: Model slack minus the block's own, median and range over the ports with timing on both sides (VM4, on the database of sign-off run S9)
+.. list-table:: Model slack minus the block's own on CL10's database, median and range over the ports with timing on both sides (ps)
    :header-rows: 1
 
-   * - Corner
-     - Ports
-     - Setup (ps)
-     - Hold (ps)
-   * - SS
-     - 955 inputs
+   * - Ports, side
+     - SS, 1.1
+     - SS, main
+     - TT, 1.1
+     - TT, main
+     - FF, 1.1
+     - FF, main
+   * - 955 inputs, setup
      - 0.0 (0.0 to 0.0)
      - 0.0 (0.0 to 0.0)
-   * - SS
-     - 1,745 outputs
+     - 0.0 (0.0 to 0.0)
+     - 0.0 (0.0 to 0.0)
+     - 0.0 (0.0 to 0.0)
+     - 0.0 (0.0 to 0.0)
+   * - 955 inputs, hold
+     - 0.0 (0.0 to 0.0)
+     - 0.0 (0.0 to 0.0)
+     - 0.0 (0.0 to 0.0)
+     - 0.0 (0.0 to 0.0)
+     - 0.0 (0.0 to 0.0)
+     - 0.0 (0.0 to 0.0)
+   * - 1,745 outputs, setup
      - +5.4 (+5.3 to +6.2)
-     - -5.1 (-5.6 to -5.0)
-   * - TT
-     - 1,745 outputs
+     - +0.2 (+0.1 to +0.4)
      - +4.0 (+3.9 to +4.3)
-     - -3.5 (-3.9 to -3.4)
-   * - FF
-     - 955 inputs
-     - 0.0 (0.0 to 0.0)
-     - 0.0 (0.0 to 0.0)
-   * - FF
-     - 1,745 outputs
+     - +0.2 (+0.1 to +0.4)
      - +2.8 (+2.6 to +3.0)
+     - +0.2 (+0.1 to +0.4)
+   * - 1,745 outputs, hold
+     - -5.1 (-5.6 to -5.0)
+     - -0.4 (-0.6 to -0.1)
+     - -3.5 (-3.9 to -3.4)
+     - 0.0 (-0.3 to +0.1)
      - -2.5 (-2.7 to -2.4)
+     - -0.2 (-0.4 to -0.1)
 
+The columns marked 1.1 are the delivered views of release 1.1, checked in CL10's own make (runs/cl10_release_1_1.rst).
+The columns marked main are the views of 9f01a1b written on the same database (VM6) and have not been through a clean `make signoff`.
 A positive difference is optimistic, and the report gives slacks to 0.1 ps.
-The inputs match at TT as well.
 Each input's check arcs count its data from the port, with the delay of its driving cell into the port net's whole load taken off, so the chip's timer, which drives the model pin into that capacitance, finds the block's own slack.
-No port was outside the check's tolerance, and the hold side is nowhere optimistic, so a neighbour's hold check needs no margin against the model.
-Every output reads 2.6 to 6.2 ps early, which makes its setup that much optimistic and its hold pessimistic.
-The cause is not traced, and a neighbour capturing an output needs that much setup margin against the model.
-S9 ran on CL7's database with a later third ECO round, not on a signed-off one (runs/cl7_clean_run.rst).
+No port was outside the check's tolerance, and the hold side is at most 0.1 ps optimistic, so a neighbour's hold check needs no margin against the model.
+In 1.1's views every output reads 2.6 to 6.2 ps early, which makes its setup that much optimistic and its hold pessimistic, so a neighbour capturing an output of 1.1 needs that much setup margin against the model.
+The SDC's 4 fF on the clock port slows the block's routed driver and the slew into the first clock buffer by 15.2 ps at the reference register at SS, and the lumped driver by 10.2 ps (CL10, nominal), and 1.1 moved the clock tables by the lumped driver alone.
+9f01a1b moves them by the lumped driver less that growth, and the outputs then read within 0.6 ps of the block.
 Paths through the SRAM macros rest on the macros' typical-only models with a 10% derate at every corner, so their timing is an estimate.
 The two reset ports are the exception given above.
 
@@ -122,21 +134,21 @@ Clocks
 The block's constraints add those 30 ps to the uncertainty of paths between the two clocks.
 Inside the block both trees end at the same mean insertion delay, within 30 ps at every corner (scripts/check_clocks.tcl), so the chip balances the two ports as one.
 
-.. list-table:: Mean clock arrival at the registers (sign-off run S8, routed and extracted)
+.. list-table:: Mean clock arrival at the registers (sign-off run S10, routed and extracted)
    :header-rows: 1
 
    * - Corner
      - `clk` (ps)
      - `axi_clk` (ps)
    * - SS
-     - 370.5
-     - 380.9
+     - 364.2
+     - 370.3
    * - TT
-     - 276.5
-     - 283.0
+     - 270.5
+     - 276.0
    * - FF
-     - 223.1
-     - 227.4
+     - 217.3
+     - 221.7
 
 `make check-clocks` prints the mean over all registers of each tree for the same database, and the timing models carry the routed values.
 
@@ -150,8 +162,8 @@ Inside the block, flow/pdn.tcl draws rails on M1 and M2 along every row, north-s
 Every third M7 strap of a net runs under a feed column, and each feed point is an M7 pin on that strap.
 The reasons for the widths and pitches are in doc/floorplan.rst (Power grid).
 
-The tables below are written by `make grid-table GRID_RUN=S8` (scripts/grid_table.py) from the routed database build/flow/6_final.odb and from the output of sign-off run S8 on that database in build/signoff/full (report.json and the IR solver's files in ir/).
-Every figure in them is from S8, on the delivered database of run CL3.
+The tables below are written by `make grid-table GRID_RUN=S10` (scripts/grid_table.py) from the routed database build/flow/6_final.odb and from the output of sign-off run S10 on that database in build/signoff/full (report.json and the IR solver's files in ir/).
+Every figure in them is from S10, on the delivered database of run CL10 (release 1.1).
 Coordinates are centres from the die's lower-left corner.
 
 .. include:: grid_feeds.rst
@@ -170,7 +182,7 @@ The current of a feed point is the sum over the resistors that have one end on M
 The window is needed because the solver places M7 nodes 0.64 um apart along a strap, which can miss a 0.544 um pin, so the source node of VDD 1 lies at y = 19.200 um, just south of its pin.
 Summing magnitudes is right only while every such resistor carries current away from the point, so the script fails unless each net's feed currents add up to the workload power over the supply within 1%.
 
-The drop is S8's static analysis with the workload's power at TT and ideal sources at the feed points, and both nets are within the specification's 3% (21 mV).
+The drop is S10's static analysis with the workload's power at TT and ideal sources at the feed points, and both nets are within the specification's 3% (21 mV).
 VSS is the worse net, with 3.8 mV to spare at the west data macro (`u_bank_even.u_data_0`), where its nearest column is 20 um further in than the VDD column.
 The largest currents enter near the data macros, which draw the most per area.
 
@@ -191,7 +203,7 @@ Electromigration limits of the pins and straps, the drop at the SS and FF corner
 Power
 -----
 
-On the workload of the testbench, at TT with the extracted parasitics and the workload's own activity, the block draws 70.9 mW (S8, on CL3's database), of which 52.5 mW is the macros, 5.4 mW the clock trees and 1.4 mW leakage.
+On the workload of the testbench, at TT with the extracted parasitics and the workload's own activity, the block draws 70.9 mW (S10, on CL10's database), of which 52.5 mW is the macros, 5.4 mW the clock trees and 1.4 mW leakage.
 The macro power adds the specification's 3 mW for each data macro and 2 mW for each tag macro, all reading every cycle, to their Liberty figures, and the macros have only a typical model, so the figure is an estimate.
 The grid's drop at that power is given under Power grid.
 

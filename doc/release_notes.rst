@@ -1,6 +1,53 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of `ifu` is commit bed7e13.
+It is a respin of release 1.0 with the same RTL (f3eb025), outline (313.74 x 156.87 um), pins (doc/pins) and locked limits.
+`make signoff SIGNOFF_ARGS=--record` ran in one clean clone of that commit (CL10), with build/ a link of its own and an empty HOME, without a stop from synthesis to the end of `signoff run` in 3 hours 29 minutes on 15 AMD EPYC cores.
+Its sign-off run S10 ended SIGNOFF PASS with 27 checks passing and none open, and every own check passed in the same make (runs/cl10_release_1_1.rst).
+
+The delivered items are those of release 1.0 below, built the same way, with flow/port_clocks.tcl and flow/eco_close.tcl gone.
+
+Changes from 1.0
+~~~~~~~~~~~~~~~~
+
+* The clock-tree stage brings every port register of `clk` into the window of its group (doc/floorplan.rst, Clocks), by taking balancing buffers out above late branches and putting buffers in above early ones, and `make check-port-clocks` holds the stage to the windows at SS and TT. On CL4's placement the line registers moved from +46.6 to +54.0 ps after the mean to +22.4 to +29.8, and the fill registers from -60.3 to -17.0 ps (C9, runs/c8_port_windows.rst).
+* The resizer leaves the input port nets alone from the tree stage on, so hold delay goes after a port's buffer and on the loads that need it, not between the port and its buffer.
+* flow/eco.tcl is the only script that edits a routed database, in three rounds from detailed routing to the final stage. flow/port_clocks.tcl and flow/eco_close.tcl are removed, and with them the renaming of port nets. A round makes its own edits before the placement estimates and then reads the extracted wires of the stage before for every net whose pins did not change, so no net is renamed. A round that changes no net does not route, and a round can apply a change list for a functional change on a routed database (E8, runs/e8_one_eco.rst).
+* The rounds repair setup by sizing, threshold voltage and pin swaps only, route a retry after DRT-1231 in an openroad session of its own as a step of the Makefile, and repair the removal of `rst_n` at its synchroniser, which sign-off checks in `shift` (E9, E11, E12, runs/cl7_clean_run.rst).
+* The timing models carry the early side. Their check arcs come from the block's own derated paths, and ifu_<corner>_early.lib, read with `read_liberty -min`, holds the clock-to-output arcs of the earliest paths. They are written on the extracted wires read back through SPEF, count every arc from the pins without a port's driving-cell delay, and leave out the SDC's 4 fF port loads. The model check allows 3 ps of hold optimism, which 1.0's late-only models fail (VM2, VM3, VM4).
+* The 1.0 models and their check timed pin loads alone, since the view sessions' timer never took up the extraction, and the 1.0 integration notes wrongly said that the models were written with ideal ports. Both are corrected above.
+* The four view sessions run side by side, one corner each.
+* A release is named by its commit, and no tag is claimed.
+
+Results
+~~~~~~~
+
+Against S8 (release 1.0), S10 has setup +10.0 ps at SS (+1.6), hold +1.3 ps at FF (+7.4), removal in `shift` +72.8 ps at FF (+1.8), port skew 49.2 ps (47.6), clock slew 50.9 ps (42.6), 64,874 placed cells (65,295), SLVT 7.9% (7.9%), 656,919 um of wire (655,886), IR drop 2.46% (2.46%) and 70.9 mW on the workload (70.9 mW, an estimate).
+The full table, the stage times and the worst path of each mode and corner are in runs/cl10_release_1_1.rst.
+Every stage through detailed routing gave the same database as the earlier clean runs CL7 and CL9 on this machine kind.
+
+Known limits
+~~~~~~~~~~~~
+
+* Hold at FF is +1.3 ps, on a scan step from the even bank's data register into an FTQ entry (`u_bank_even.f2_data[491]` to `u_ftq.g_entry[15].start_q[43]/SI`). The ECO rounds split FTQ entry clock nets and time changed nets on placement estimates, which read such paths better than sign-off does, so 1.1 gives up 6.1 ps of 1.0's hold margin at FF and 18.2 ps at SS.
+* The timing models read every output 2.6 ps (FF) to 6.2 ps (SS) early, which is setup optimism at a neighbour capturing an output, and hold pessimism. Inputs match the block to 0.1 ps, and no hold arc is optimistic. The cause was traced after the release (below).
+* The timing models are optimistic on `rst_n` and `axi_rst_n` by about the insertion delay to the synchronisers (319 and 322 ps at SS, 190 and 196 ps at FF in S10's views), since write_timing_model credits the clock latency to their latency-free bound. Time those two wires against the block's own bound (doc/integration.rst).
+* Paths through the SRAM macros, and the power figure, rest on the macros' typical-only models with a 10% derate, so they are estimates.
+* The ASAP7 kit has no LVS deck, and DRC ran the kit's deck on 103 of the die's 512 windows as `signoff` draws them, leaving 146,643 markers unjudged in the classes that stock blocks also break. The RTL comparison rests on 64 random runs of 20,000 cycles for the points that it did not prove.
+* `make signoff` takes 3.5 hours on the AMD EPYC machine kind and took close to nine hours on the earlier Intel Xeon machine, mostly in detailed routing and the three ECO routes (runs/dr1_route_time.rst).
+* The L2 model's findings and the mutant survivors 16 and 19 stand as in 1.0.
+
+After 1.1
+~~~~~~~~~
+
+Main holds changes after release 1.1 that have not been through a clean `make signoff`:
+
+* 9f01a1b moves the models' clock tables by the lumped clock driver less what the SDC's 4 fF on the clock port adds at the reference register in the block. On CL7's database (VM5) and on CL10's (VM6) every output then read within 0.6 ps of the block at SS, TT and FF, against 2.6 to 6.2 ps early in 1.1's views; the inputs and the hold side are unchanged (doc/integration.rst, Timing models).
+
 Release 1.0
 -----------
 
@@ -66,27 +113,8 @@ Known limits
 * The L2 model shows that a fill with both an error and a refused beat is requested again, which costs a round trip, and the interface is silent on an error on the other beat of a request sent again (the RTL keeps it).
 * Mutants 16 and 19 survive sign-off's draw (28 of 30, above its bar) and are caught by the bound checks of `make check-internal`.
 
-After 1.0
-~~~~~~~~~
-
-Main holds the changes for release 1.1, a respin of the same RTL (f3eb025), outline and pins.
-1.1 is not released: no `make signoff` has ended at one of its commits (CL9, at 7865f5e, ended in its first ECO round, runs/cl7_clean_run.rst), and 1.0 (b9d07b8) stays the release and stays buildable from its own commit.
-
-* The clock-tree stage brings every port register of `clk` into the window of its group (doc/floorplan.rst, Clocks), by taking balancing buffers out above late branches and putting buffers in above early ones, and `make check-port-clocks` holds the stage to the windows at SS and TT. On CL4's placement the line registers moved from +46.6 to +54.0 ps after the mean to +22.4 to +29.8, and the fill registers from -60.3 to -17.0 ps (C9, runs/c8_port_windows.rst).
-* The resizer leaves the input port nets alone from the tree stage on, so hold delay goes after a port's buffer and on the loads that need it, not between the port and its buffer.
-* flow/eco.tcl is the only script that edits a routed database, and the route goes from detailed routing through its three rounds (5_3_eco, 5_4_eco, 5_5_eco) to the final stage. flow/port_clocks.tcl and flow/eco_close.tcl are removed, and with them the renaming of port nets. A round makes its own edits before the placement estimates and then reads the extracted wires of the stage before for every net whose pins did not change, so no net is renamed. Every round repairs with the margins of the last round of 1.0, a round that changes no net does not route, and a round can apply a change list for a functional change on a routed database. One round was tried on CL4's detailed-routed database (E8, runs/e8_one_eco.rst).
-* The timing models carry the early side: the check arcs come from the block's own derated paths, and ifu_<corner>_early.lib, read with `read_liberty -min`, holds the clock-to-output arcs of the earliest paths. On CL4's detailed-routed database the hold side read at most 1.4 ps optimistic against 16.7 ps at FF for 1.0's models, and the model check allows 3 ps of hold optimism, which 1.0's models fail (VM2, runs/vm2_timing_models.rst).
-* The timing models of release 1.0, and the model check, were written and compared without the block's wires: the view sessions ran the extraction but the timer never took it up, so the models timed pin loads alone. 1.1 reads the extracted wires back through SPEF in every view session and check, counts every arc from the pins without the clock ports' driver delay, which the chip's timer adds itself, and writes the models without the SDC's 4 fF port loads (VM3, runs/vm3_model_wires.rst). On CL4's detailed-routed database the hold side then read at most 0.9 ps more slack than the block, and 264 inputs up to 26.9 ps more setup slack.
-* The 1.0 integration notes said that the timing models were written with the ports driven ideally. They were not: the `set_drive 0` of flow/views.tcl left the SDC's BUFx2 driving cell in place, and the models carry it, which matches the block's setup better than ideal ports did (VM1, runs/cl4_rebuild.rst).
-* Each input's check arcs count its data from the port with the lumped delay of its driving cell taken off, so the models match the block at every input (VM4, runs/cl7_clean_run.rst).
-* The ECO rounds repair setup without rebuffering, route a retry after DRT-1231 in a session of its own as a step of the Makefile, and repair the removal of `rst_n` at its synchroniser, which sign-off checks in `shift` (E9, E11, runs/cl7_clean_run.rst).
-* The four view sessions run side by side.
-* A release is named by its commit, and no tag is claimed.
-
-On the Intel Xeon machine where CL4 to CL6 ran, `make signoff` took close to nine hours, above the aim of 4.5, because of the router's cost per pass over the die (runs/dr1_route_time.rst). On a machine of the same kind with AMD EPYC cores, CL7 reached its third ECO round in 2 hours 45 minutes, and the whole run is expected near 3.5 hours.
-
 Pending
-~~~~~~~
+-------
 
 signoff/pending is empty.
-The project's own open items are listed in the README: the clean sign-off run of 1.1, the time of `make signoff`, and Rumur not installed by scripts/install_deps.sh.
+The project's own open items are listed in the README.

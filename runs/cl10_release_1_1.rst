@@ -224,7 +224,7 @@ The figures below are the median and range of the model's slack minus the block'
 
 The hold side is nowhere optimistic.
 The outputs' setup optimism was traced after the run (VM5, on CL7's database): the SDC's 4 fF on the clock port slows the block's routed driver and the slew into the first clock buffer more than it slows the lumped driver that the clock tables were moved by.
-9f01a1b, after the release, moves the tables by the lumped driver less that growth.
+9f01a1b, after the release, moves the tables by the lumped driver less that growth, and its views written on CL10's database (VM6) read every output within 0.6 ps of the block at SS, TT and FF, with the inputs unchanged.
 The reset ports were listed and not compared, as before: the model reads more setup slack than the block's bound by 319 ps on `rst_n` and 322 ps on `axi_rst_n` at SS, 237 and 242 ps at TT, and 190 and 196 ps at FF.
 
 What was not run

@@ -647,6 +647,10 @@ From C1 on, clocks are propagated through the built trees.
      - 9f01a1b's flow/views.tcl, on CL7's 5_4_eco.odb as build/flow/6_final.odb
      - timing models at SS and FF and their checks, before and after the change
      - before, every output read early as in VM4 (SS setup +5.3 to +6.2 ps, hold -5.6 to -5.0 ps), because the SDC's 4 fF on the clock port slows the block's routed driver and the slew into the first clock buffer by 15.2 ps at the reference register (SS, nominal) and the lumped driver by 10.3 ps; with the clock tables moved by the lumped driver less that growth, outputs read setup +0.1 to +0.4 ps and hold -0.6 to -0.1 ps at SS, +0.1 to +0.4 and -0.4 to -0.1 ps at FF; inputs unchanged at 0.0
+   * - VM6
+     - 9f01a1b's flow/views.tcl on CL10's 6_final.odb, in a worktree of its own
+     - timing models of three corners and their checks
+     - outputs: setup +0.1 to +0.4 ps, hold -0.6 to -0.1 ps (SS), -0.3 to +0.1 ps (TT), -0.4 to -0.1 ps (FF), against S10's views' +2.6 to +6.2 and -5.6 to -2.4 ps; inputs within 0.0 ps as in S10; every check passes
    * - S10
      - bed7e13, CL10's final database, with `--record`
      - `signoff run signoff/ifu.toml`, in full, in CL10's make
