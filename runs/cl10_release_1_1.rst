@@ -151,6 +151,42 @@ Release 1.0 against 1.1
      - about five hours, resumed at each later commit, on the Intel Xeon machine
      - 3 h 29 min, one uninterrupted run, on the AMD EPYC machine
 
+.. list-table:: Stage times of CL3 (release 1.0, Intel Xeon, resumed at later commits) and CL10 (release 1.1, AMD EPYC, uninterrupted), minutes
+   :header-rows: 1
+
+   * - Stage
+     - CL3
+     - CL10
+   * - Synthesis, floorplan
+     - 4, 2
+     - 2.3, 1.2
+   * - Global placement, scan and placement
+     - 19.4, 2
+     - 10.3, 1.1
+   * - Clock trees, shift hold
+     - 12, 2
+     - 9.5, 1.2
+   * - Global route
+     - 5
+     - 3.2
+   * - Detailed route
+     - 84
+     - 61.6
+   * - ECO rounds
+     - 50 (second try) and 41
+     - 42.7, 28.3 and 28.0
+   * - Port-clock stage and last repair round
+     - 45 and 38
+     - removed
+   * - Views
+     - 6
+     - 4.9
+   * - Sign-off run with the own checks
+     - about 22
+     - 13.7
+
+The machines differ, so the stage times compare the two flows only roughly; the stages that 1.1 removed took 83 minutes in CL3.
+
 1.1 gains 8.4 ps of setup at SS and 71 ps of removal at FF, and gives up hold: 6.1 ps at FF, 8.9 ps at TT and 18.2 ps at SS.
 The hold loss is in scan steps into FTQ entry registers.
 1.0's port-clock stage and last repair round repaired hold on the routed wires after the clock nets had been split, while 1.1's rounds split the FTQ entry clock nets and then time the changed nets on placement estimates, which read these paths better than sign-off does (the third round reported +8.02 ps, sign-off +1.3 ps at FF).
