@@ -643,6 +643,10 @@ From C1 on, clocks are propagated through the built trees.
      - bed7e13, a clean clone with an empty HOME
      - .ci/run
      - pass in 1,106 s beside CL10's first stages
+   * - CI19
+     - b303967, a clean clone with an empty HOME
+     - .ci/run
+     - pass in 991 s, alone on the machine
    * - VM5
      - 9f01a1b's flow/views.tcl, on CL7's 5_4_eco.odb as build/flow/6_final.odb
      - timing models at SS and FF and their checks, before and after the change
