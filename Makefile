@@ -6,6 +6,14 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
 PLATFORM := build/platform/asap7
 FLOW := build/flow
+
+# the released database: release 1.2, the ECO on release 1.1's build/flow
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+FINAL := $(ECO)
+export FINAL_DB := $(FINAL)/6_final.odb
+SIGNOFF_CONFIG := signoff/ifu_eco.toml
 STAMPS := $(FLOW)/stamps
 LOGS := $(FLOW)/logs
 RTL ?= $(sort $(wildcard rtl/*.sv))
@@ -23,7 +31,7 @@ place: $(FLOW)/3_3_place.odb
 cts: $(FLOW)/4_1_cts.odb
 views: build/views/.built
 route: $(FLOW)/5_5_eco.odb
-gds: $(FLOW)/6_final.gds
+gds: $(FINAL)/6_final.gds
 ci-flow: check-flow
 
 # content stamps
@@ -112,9 +120,9 @@ $(FLOW)/6_final.gds: $(STAMPS)/gds.sha256
 VIEWS := build/views
 VIEW_CHECKS := build/checks
 $(eval $(call stamp,views,flow/views.tcl flow/view_libs.tcl scripts/pin_order.tcl \
-    flow/constraints/ifu_func.sdc flow/constraints/ifu_shift.sdc $(FLOW)/6_final.odb))
+    flow/constraints/ifu_func.sdc flow/constraints/ifu_shift.sdc $(FINAL)/6_final.odb))
 # one session a corner, side by side
-$(VIEWS)/.built: $(STAMPS)/views.sha256 $(FLOW)/6_final.gds
+$(VIEWS)/.built: $(STAMPS)/views.sha256 $(FINAL)/6_final.gds
 	@mkdir -p $(VIEWS) $(LOGS)
 	pids=""; \
 	for corner in slow typical fast; do \
@@ -127,7 +135,7 @@ $(VIEWS)/.built: $(STAMPS)/views.sha256 $(FLOW)/6_final.gds
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	test $$status -eq 0 || { echo "FAIL a view session stopped (build/flow/logs/views_*.log)" >&2; exit 1; }
 	$(OPENROAD) -log $(LOGS)/pin_order.log scripts/pin_order.tcl
-	cp $(FLOW)/6_final.gds $(VIEWS)/ifu.gds
+	cp $(FINAL)/6_final.gds $(VIEWS)/ifu.gds
 	touch $@
 
 # pin order against doc/pins
@@ -164,6 +172,7 @@ check-views-bad: $(VIEWS)/.built
 	tclsh tests/cases/bad_inputs/abstract_edited.tcl
 	tclsh tests/cases/bad_inputs/model_other_corner.tcl
 	tclsh tests/cases/bad_inputs/model_late_only.tcl
+	tclsh tests/cases/bad_inputs/model_reset_credit.tcl
 	tclsh tests/cases/bad_inputs/pin_order_swapped.tcl
 	status=0; \
 	for bad in sourcing register; do \
@@ -184,6 +193,13 @@ check-views-bad: $(VIEWS)/.built
 	    echo "FAIL the late-only model passed at the fast corner" >&2; status=1; \
 	elif ! grep -q ' hold: ' $(LOGS)/check_model_late_only.log; then \
 	    echo "FAIL the late-only model failed on no port's hold" >&2; status=1; fi; \
+	if MODEL_CORNER=fast MODEL_LIB=$(VIEW_CHECKS)/timing_model/reset_credit/ifu_fast.lib \
+	    MODEL_OUT=$(VIEW_CHECKS)/timing_model/reset_credit $(OPENROAD) -log $(LOGS)/check_model_reset_credit.log scripts/check_timing_model.tcl; then \
+	    echo "FAIL the model with credited reset arcs passed at the fast corner" >&2; status=1; \
+	elif ! grep -q ' 2 outside the tolerance' $(LOGS)/check_model_reset_credit.log \
+	    || ! grep -q '^  rst_n setup: ' $(LOGS)/check_model_reset_credit.log \
+	    || ! grep -q '^  axi_rst_n setup: ' $(LOGS)/check_model_reset_credit.log; then \
+	    echo "FAIL the model with credited reset arcs failed on other ports than rst_n and axi_rst_n setup" >&2; status=1; fi; \
 	if $(call pin_order_diff,$(VIEW_CHECKS)/pins_bad); then \
 	    echo "FAIL the swapped pin order matched" >&2; status=1; \
 	else echo "pin order: $(VIEW_CHECKS)/pins_bad differs from $(VIEWS)/pins"; cat $(VIEW_CHECKS)/pins.diff; fi; \
@@ -214,8 +230,8 @@ ci:
 	$(MAKE) -j2 --output-sync=recurse ci-function ci-flow
 	$(MAKE) ci-early
 
-ci-function:
-	signoff run signoff/ifu.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+ci-function: $(ECO_SRC)/.applied
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 ci-early: $(FLOW)/3_3_place.odb
 	signoff run signoff/ifu.toml --early $(FLOW)/3_3_place.odb --out $(SIGNOFF_OUT)/early
@@ -227,8 +243,8 @@ include scripts/own_checks.mk
 # checks again on the routed database
 .PHONY: check-clocks check-final signoff
 
-check-clocks: $(FLOW)/6_final.odb
-	$(OPENROAD) -log $(LOGS)/check_clocks.log scripts/check_clocks.tcl
+check-clocks: $(FINAL)/6_final.odb
+	CHECK_DB=$(FINAL)/6_final.odb $(OPENROAD) -log $(LOGS)/check_clocks.log scripts/check_clocks.tcl
 
 # port registers inside their clock windows when the clock-tree stage ends,
 # at SS and TT, and the same check on a tree with the fill registers made
@@ -248,31 +264,32 @@ check-port-clocks-bad: $(FLOW)/4_1_cts.odb
 	    $(OPENROAD) -log $(LOGS)/check_port_clocks_bad.log scripts/check_port_clocks.tcl; then \
 	    echo "FAIL the tree with late fill registers passed" >&2; exit 1; fi
 
-check-final: $(FLOW)/6_final.odb
-	PLACED_DB=$(FLOW)/6_final.odb $(OPENROAD) -log $(LOGS)/check_final.log scripts/check_floorplan.tcl
+check-final: $(FINAL)/6_final.odb
+	PLACED_DB=$(FINAL)/6_final.odb $(OPENROAD) -log $(LOGS)/check_final.log scripts/check_floorplan.tcl
 
 # the whole sign-off from a clean checkout: every stage to GDS and the views,
 # then the command in full beside the own checks, each run to its end even
 # when another fails (SIGNOFF_ARGS=--record writes runs/signoff.csv)
 .PHONY: signoff-full check-scan-final
 
-signoff: $(FLOW)/6_final.gds views
+signoff: $(FINAL)/6_final.gds views
 	$(MAKE) -k -j7 --output-sync=recurse signoff-full check-scan-final check-reset-x check-clocks \
-	    check-port-clocks check-final check-internal check-views
+	    check-port-clocks check-final check-internal check-views \
+	    RESET_X_NETLIST=$(ECO)/1_synth.v INTERNAL_RTL=$(ECO_SRC)/rtl INTERNAL_DESIGN=eco/design.json
 
-signoff-full:
-	signoff run signoff/ifu.toml --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS)
+signoff-full: $(ECO)/1_synth_eco.v
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS)
 
 check-scan-final:
-	$(MAKE) check-scan NETLIST=$(FLOW)/6_final.v
+	$(MAKE) check-scan NETLIST=$(FINAL)/6_final.v
 
 # protocol models, outside CI
 model:
 	$(MAKE) -C model
 
 # layout picture for the documents
-picture: $(FLOW)/6_final.def
-	$(PYTHON_EXE) scripts/layout_image.py $(PLATFORM) $(FLOW)/6_final.def doc/images/routed.png 1200
+picture: $(FINAL)/6_final.def
+	$(PYTHON_EXE) scripts/layout_image.py $(PLATFORM) $(FINAL)/6_final.def doc/images/routed.png 1200
 
 # feed points, straps and drop of the routed database for the integration
 # notes, from the sign-off run named by GRID_RUN (make grid-table GRID_RUN=S4)
@@ -280,4 +297,87 @@ picture: $(FLOW)/6_final.def
 
 grid-table:
 	@test -n "$(GRID_RUN)" || { echo "FAIL name the sign-off run that wrote $(SIGNOFF_OUT)/full: make grid-table GRID_RUN=..." >&2; exit 1; }
-	openroad -python -no_init -exit scripts/grid_table.py --run $(GRID_RUN) $(FLOW)/6_final.odb $(SIGNOFF_OUT)/full doc/grid_feeds.rst
+	openroad -python -no_init -exit scripts/grid_table.py --run $(GRID_RUN) $(FINAL)/6_final.odb $(SIGNOFF_OUT)/full doc/grid_feeds.rst
+
+# release 1.2: an ECO on release 1.1's routed database
+# rtl/, tb/ and every stage through 6_final stay as release 1.1 built them.
+# The change to the RTL and the testbench is a patch in eco/, applied to a
+# copy in build/eco/src. The change list goes onto 5_5_eco, whose database,
+# DEF and SPEF the final stage turns into 6_final unchanged, once 6_final is
+# shown to be release 1.1's own.
+
+.PHONY: eco-src eco-synth eco eco-changes eco-start
+
+eco-src: $(ECO_SRC)/.applied
+eco-synth: $(ECO)/1_synth.v
+eco: $(ECO)/6_final.odb
+
+$(eval $(call stamp,eco_src,$(RTL) $(wildcard tb/*.sv tb/*/*.sv) $(ECO_PATCHES)))
+$(ECO_SRC)/.applied: $(STAMPS)/eco_src.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -s -d $(ECO_SRC) -p1 < $$patch || { echo "FAIL $$patch does not apply" >&2; exit 1; }; \
+	done
+	touch $@
+
+# synthesis of the new RTL, for the change list and for equivalence
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+$(eval $(call stamp,eco_synth,$(RTL) eco/ifu_miss.patch flow/config.mk flow/synth.tcl \
+    flow/constraints/ifu_func.sdc $(STAMPS)/platform.sha256))
+$(ECO)/1_synth.v: $(STAMPS)/eco_synth.sha256 $(ECO_SRC)/.applied $(PLATFORM)/.built
+	rm -rf $(ECO)/orfs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk IFU_ROOT=$(CURDIR) \
+	    WORK_HOME=$(CURDIR)/$(ECO)/orfs NUM_CORES=$(THREADS) VERILOG_FILES="$(abspath $(ECO_RTL))" \
+	    DONT_USE_CELLS="$(DONT_USE)" synth
+	cp $(ECO)/orfs/results/asap7/ifu/base/1_2_yosys.v $@
+
+# the start: release 1.1's final database, byte for byte
+# A 6_final that differs was never signed off, so the ECO does not start.
+eco-start: $(FLOW)/6_final.odb
+	@sha256sum -c eco/release_1_1.sha256 || { echo "FAIL $(FLOW)/6_final.odb is not release 1.1's" >&2; exit 1; }
+
+# The change list is generated from the routed netlist and the new RTL's
+# synthesis, and the committed copy must be what the script writes.
+# It also writes release 1.1's synthesized netlist with the same change, which
+# sign-off's equivalence compares the layout with.
+eco-changes: $(FLOW)/6_final.odb $(ECO)/1_synth.v
+	$(PYTHON_EXE) scripts/eco_changes.py $(PLATFORM)/lib/NLDM $(FLOW)/6_final.v $(FLOW)/5_5_eco.def \
+	    $(ECO)/1_synth.v $(ECO)/ifu_miss_changes.tcl $(FLOW)/1_synth.v $(ECO)/1_synth_eco.v
+	@diff eco/ifu_miss_changes.tcl $(ECO)/ifu_miss_changes.tcl || { \
+	    echo "FAIL eco/ifu_miss_changes.tcl is not what scripts/eco_changes.py writes" >&2; exit 1; }
+
+$(ECO)/1_synth_eco.v: $(ECO)/1_synth.v $(FLOW)/6_final.odb
+	$(MAKE) eco-changes
+
+# the round, and its route again after DRT-1231 in a session of its own
+$(eval $(call stamp,eco,flow/frozen_eco.tcl $(STAGE_INPUTS) flow/hold.tcl eco/ifu_miss_changes.tcl \
+    $(FLOW)/5_5_eco.odb $(FLOW)/5_5_eco.spef))
+$(ECO)/6_final.odb: $(STAMPS)/eco.sha256
+	$(MAKE) eco-start eco-changes
+	@mkdir -p $(LOGS)
+	rm -f $@ $(ECO)/route_try*.odb
+	$(OPENROAD) -log $(LOGS)/eco.log flow/frozen_eco.tcl
+	for try in 2 3; do \
+	    test -f $(ECO)/route_try$$try.odb || break; \
+	    ECO_ROUTE_TRY=$$try $(OPENROAD) -log $(LOGS)/eco_try$$try.log flow/frozen_eco.tcl || exit 1; \
+	done
+	test -f $@ || { echo "FAIL the ECO wrote no database" >&2; exit 1; }
+$(ECO)/6_final.def $(ECO)/6_final.v: $(ECO)/6_final.odb ;
+
+# the ECO's checks on bad inputs, each of which must fail: the start check on
+# another database, and the change list against release 1.1's own RTL
+.PHONY: check-eco-bad
+check-eco-bad: $(FLOW)/6_final.odb
+	@mkdir -p build/checks/eco
+	sed 's|build/flow/6_final.odb|build/flow/5_5_eco.odb|' eco/release_1_1.sha256 > build/checks/eco/other_start.sha256
+	if sha256sum -c build/checks/eco/other_start.sha256; then \
+	    echo "FAIL another database passed as release 1.1's" >&2; exit 1; fi
+	if $(PYTHON_EXE) scripts/eco_changes.py $(PLATFORM)/lib/NLDM $(FLOW)/6_final.v $(FLOW)/5_5_eco.def \
+	    $(FLOW)/1_synth.v build/checks/eco/old_rtl_changes.tcl; then \
+	    echo "FAIL the change list matched release 1.1's own RTL" >&2; exit 1; fi
+
+$(eval $(call stamp,eco_gds,scripts/stream_gds.py $(ECO)/6_final.odb))
+$(ECO)/6_final.gds: $(STAMPS)/eco_gds.sha256
+	$(PYTHON_EXE) scripts/stream_gds.py $(PLATFORM) $(ECO)/6_final.def $@ > $(LOGS)/eco_gds.log

@@ -18,8 +18,9 @@ def main():
     parser = argparse.ArgumentParser(description="ifu_tb with the bound checks of tb/internal, in every run of design.json")
     parser.add_argument("--rtl", default="rtl", help="folder that holds the design's files under their own names")
     parser.add_argument("--out", default="build/checks/internal")
+    parser.add_argument("--design", default="design.json", help="design description that names the bench")
     args = parser.parse_args()
-    design = json.loads(pathlib.Path("design.json").read_text())
+    design = json.loads(pathlib.Path(args.design).read_text())
     bench = design["bench"]
     rtl = [str(pathlib.Path(args.rtl) / pathlib.Path(name).name) for name in design["files"]]
     files = rtl + CHECKS + bench["files"]

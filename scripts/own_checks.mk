@@ -71,7 +71,8 @@ check-scan: $(SCAN_OUT)/obj/Vscan_tb
 	timeout $(CHECK_TIMEOUT) $< > $(SCAN_OUT)/shift.log 2>&1; status=$$?; cat $(SCAN_OUT)/shift.log; exit $$status
 
 # four-state reset
-RESET_X_STAMP := $(if $(filter build/flow/1_synth.v,$(RESET_X_NETLIST)),build/flow/stamps/synth.sha256)
+RESET_X_STAMP := $(if $(filter build/flow/1_synth.v,$(RESET_X_NETLIST)),build/flow/stamps/synth.sha256,$(if \
+    $(filter build/eco/1_synth.v,$(RESET_X_NETLIST)),build/flow/stamps/eco_synth.sha256))
 
 $(RESET_X_OUT)/reset_x_tb.vvp: $(RESET_X_OUT)/netlist.sha256 tb/reset_x/reset_x_tb.sv rtl/ifu_pkg.sv $(CELL_MODELS) $(MACRO_MODELS)
 	iverilog -g2012 -o $@ -s reset_x_tb rtl/ifu_pkg.sv tb/reset_x/reset_x_tb.sv $(RESET_X_NETLIST) \
@@ -83,12 +84,14 @@ check-reset-x: $(RESET_X_OUT)/reset_x_tb.vvp
 	    echo "FAIL $(RESET_X_NETLIST) is older than its sources (make synth)"; exit 1; fi
 	timeout $(CHECK_TIMEOUT) vvp -n $< > $(RESET_X_OUT)/reset_x.log 2>&1; status=$$?; cat $(RESET_X_OUT)/reset_x.log; exit $$status
 
-# bound checks inside the design, on the RTL or on INTERNAL_RTL
+# bound checks inside the design, on the RTL or on INTERNAL_RTL, with the
+# bench that INTERNAL_DESIGN names
 INTERNAL_RTL ?= rtl
+INTERNAL_DESIGN ?= design.json
 .PHONY: check-internal
 
 check-internal:
-	$(PYTHON_EXE) scripts/check_internal.py --rtl $(INTERNAL_RTL) \
-	    --out $(CHECKS)/internal$(if $(filter rtl,$(INTERNAL_RTL)),,_$(notdir $(INTERNAL_RTL)))
+	$(PYTHON_EXE) scripts/check_internal.py --rtl $(INTERNAL_RTL) --design $(INTERNAL_DESIGN) \
+	    --out $(CHECKS)/internal$(if $(filter rtl,$(INTERNAL_RTL)),,_$(subst /,_,$(INTERNAL_RTL)))
 
 .DEFAULT_GOAL := $(previous_goal)
