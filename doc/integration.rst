@@ -50,11 +50,11 @@ scripts/check_timing_model.tcl reads the model of each corner as the only instan
 A model may read at most 3 ps more hold slack than the block, and otherwise differ by 10% of the port's path plus 5 ps, for the reasons given in the script.
 `make check-views-bad` runs the same checks, and the pin order comparison of `make views`, on the bad inputs made by the scripts in tests/cases/bad_inputs, and passes only when each of them fails.
 
-The setup arcs of the model on `rst_n` and `axi_rst_n` do not match the block.
-The block bounds each reset wire by one period with the clock latency ignored (a max delay in ifu_func.sdc), and write_timing_model turns that bound into a setup check against the clock.
-The model therefore shows more setup slack on these two pins than the block has, by about the insertion delay to the synchronisers, so the timing model check lists them without comparing them.
-In the views of release 1.1 (CL10, runs/cl10_release_1_1.rst) the excess was 319 ps on `rst_n` and 322 ps on `axi_rst_n` at SS, 237 and 242 ps at TT, and 190 and 196 ps at FF.
-At the chip, the two reset wires must be timed against the block's own bound, not against the model.
+The block bounds each reset wire by one period with the clock latency ignored (a max delay in ifu_func.sdc).
+write_timing_model turns that bound into a setup check against the clock and credits the insertion delay to the synchronisers, which the bound never counted (319 ps on `rst_n` and 322 ps on `axi_rst_n` at SS in release 1.1's views).
+flow/views.tcl therefore reads the latency-free bounds from the timer's own SDC and writes the setup arcs of `rst_n` and `axi_rst_n` from the block's derated data path and margin with no clock, and the timing model check compares them like every other input.
+On release 1.1's database the two arcs then matched the block within 0.001 ps at SS, TT and FF, and write_timing_model's own arcs fail the check (tests/cases/bad_inputs/model_reset_credit.tcl: `rst_n setup ... (+209.1, limit 43.9)` at FF).
+The chip's timer must apply the delivered SDC's bound to these arcs, as it does to the block.
 
 Timing models
 -------------

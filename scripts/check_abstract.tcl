@@ -9,7 +9,12 @@ set netlist $root/build/views/ifu.v
 set metals {M1 M2 M3 M4 M5 M6 M7}
 set above {V7 M8 V8 M9 V9 Pad}
 
-read_db $root/build/flow/6_final.odb
+# the released database, release 1.2's ECO unless FINAL_DB names another
+set database $root/build/flow/6_final.odb
+if {[info exists ::env(FINAL_DB)]} {
+    set database [file normalize $::env(FINAL_DB)]
+}
+read_db $database
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]

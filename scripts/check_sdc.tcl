@@ -26,7 +26,11 @@ close $channel
 # runs. The timer only warns of an object it cannot find, so every warning
 # in its messages counts as a failure.
 read_view_libraries $root/build/platform/asap7 typical
-read_db $root/build/flow/6_final.odb
+set database $root/build/flow/6_final.odb
+if {[info exists ::env(FINAL_DB)]} {
+    set database [file normalize $::env(FINAL_DB)]
+}
+read_db $database
 if {![llength $failures]} {
     utl::redirectStringBegin
     set status [catch {read_sdc $sdc} message]

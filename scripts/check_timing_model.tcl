@@ -148,7 +148,11 @@ if {[info exists ::env(MODEL_ROLE)] && $::env(MODEL_ROLE) eq "wrapper"} {
 
 # the block's own timing
 read_view_libraries $platform $corner
-read_db $root/build/flow/6_final.odb
+set database $root/build/flow/6_final.odb
+if {[info exists ::env(FINAL_DB)]} {
+    set database [file normalize $::env(FINAL_DB)]
+}
+read_db $database
 
 # the timer takes the extracted wires only through SPEF
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -288,24 +292,15 @@ proc port_path {name direction} {
 
 # port by port
 # Clock, supply and constant ports have no timing of their own to compare.
-# The resets are listed but not compared, because write_timing_model turns
-# their latency-free max delay into a setup arc that credits the clock's
-# insertion delay (260 to 310 ps too optimistic at SS on E7).
-set resets {rst_n axi_rst_n}
 set block_table [read_table $out/${corner}_block.tsv]
 set model_table [read_table $out/${corner}_model.tsv]
 set report [open $out/$corner.rpt w]
-puts $report "# $corner: model [file tail $model_lib] against build/flow/6_final.odb, slacks in ps"
+puts $report "# $corner: model [file tail $model_lib] against [string map [list $root/ {}] $database], slacks in ps"
 puts $report "port\tdirection\tsetup_block\tsetup_model\thold_block\thold_model\tlimit\tverdict"
 set outside {}
 set compared 0
 dict for {name entry} $block_table {
     lassign $entry direction block_setup block_hold
-    if {$name in $resets && [dict exists $model_table $name]} {
-        lassign [dict get $model_table $name] - model_setup model_hold
-        puts $report [join [list $name $direction $block_setup $model_setup $block_hold $model_hold - "reset, not compared"] "\t"]
-        continue
-    }
     if {$name in $clock_ports || $name in $constants || $direction in {power ground}} {
         set kind [expr {$name in $clock_ports ? "clock" : ($name in $constants ? "constant" : "supply")}]
         puts $report [join [list $name $direction $block_setup - $block_hold - - $kind] "\t"]
@@ -361,7 +356,7 @@ dict for {name entry} $model_table {
 }
 close $report
 
-puts "$corner: $compared port checks compared, [llength $outside] outside the tolerance, [join $resets { and }] not compared ($out_shown/$corner.rpt)"
+puts "$corner: $compared port checks compared, [llength $outside] outside the tolerance ($out_shown/$corner.rpt)"
 foreach line $outside {
     puts "  $line"
 }
