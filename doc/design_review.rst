@@ -214,3 +214,44 @@ The plan for release 1.1 (the port window met by the clock-tree stage, one ECO s
      - Medium
      - Edit, estimate, then read per corner the extracted SPEF without the changed nets' sections and with their estimated ones
      - E8: no net renamed, no EST-0104, changed nets carry estimated wire
+
+Release 1.2
+-----------
+
+The plan for release 1.2 (no second request after a fill error, made as an ECO on release 1.1's routed database with every placed cell kept) was read against the released design before the work started.
+The rule itself was worked through the RTL for an error on the taken beat, on the refused beat, on both beats refused and on a resent request, with invalidate, both resets, prefetch fills and the tag-write arbitration, and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A tag write started through a new term in `ready` puts a gate and a wire in series on S10's worst setup path (`u_miss.g_mshr[0].addr_q[0]` through `ready`, `first_index` and the new slot's parity to the odd tag macro's `wd_in[101]`, +10.0 ps at SS), and `ready` also feeds both banks' F0 select
+     - High
+     - A failed register with a refused beat has `written` set to both beats, so the existing `ready` starts the tag write a cycle later, and the resend condition gains "no error taken". Only the D inputs of `need_request`, `sent`, `got`, `written` and `refused` change
+     - eco/ifu_miss.patch. The change list (eco/ifu_miss_changes.tcl) puts a gate on the resend net of each miss register and an OR on each `written` input, and no cell of `ready` or the tag path; E9
+   * - W2
+     - The release rounds re-centre or split clock nets and leave resized cells unlocked for legalisation, so the frozen placement check fails
+     - High
+     - flow/frozen_eco.tcl locks every start cell, splits no clock net, repairs setup by threshold-voltage and pin swaps only and hold by delay cells in free sites, and stops before routing unless every start cell is where it was
+     - E9: 70,806 start cells kept in place, 44 cells added; sign-off's frozen check
+   * - W3
+     - A change to the release rounds' scripts rebuilds 5_3 to 5_5 and gives a 6_final that was never signed off, and equal databases have been shown only on the AMD EPYC machine
+     - High
+     - No input of the stages through 6_final changes. `make eco-start` checks 6_final.odb against release 1.1's sha256 (eco/release_1_1.sha256) and the ECO does not start on a mismatch
+     - `make check-eco-bad`: another database fails the start check
+   * - W4
+     - A round started from 6_final has no parasitics to read
+     - Low
+     - The ECO starts from 5_5_eco's database, DEF and SPEF, which the final stage turns into 6_final unchanged
+     - E9: every unchanged net read from 5_5_eco's SPEF
+   * - W5
+     - The pipeline model cannot reach the new tag write, in particular a failed register with no beat written whose victim way still holds a valid line
+     - Low
+     - model/ifu_pipe.m gets the new rule with the no-beat-written case
+     - doc/models.rst

@@ -374,10 +374,13 @@ A beat is taken only when its id and line address match a live miss register who
 
 Such a beat is refused if, in the cycle after it is on the pins, its bank's fill buffer is full and the first line after a redirect holds that bank.
 A refused beat is neither written nor counted as dropped.
-Once both beats of the request are in, and every beat taken from it has been written, the miss register sends the same request again with the same id, and the L2 answers it as a new request.
 The error bit of a refused beat counts as that of any other beat.
+Once both beats of the request are in, and every beat taken from it has been written, a miss register with a refused beat does one of two things:
 
-A fill with the error bit set on either beat is not installed. After both beats its tag write marks the victim way invalid, because its data has been overwritten. The miss register is then freed, the error is counted once for the fill, and the sticky status bit is set.
+* If neither beat carried the error bit, it sends the same request again with the same id, and the L2 answers it as a new request. An error bit on either beat of that second request keeps the line out, as for any failed fill.
+* If either beat carried the error bit, taken or refused, the line can never be installed, so the request is not sent again. The miss register goes on to the tag write of a failed fill, which starts one cycle later than it would if both beats had been taken and written at the same times. The L2 sees one request and two beats for the miss, and a demand line waiting on it leaves with `line_b_fault` set after that tag write, as below.
+
+A fill with the error bit set on either beat is not installed. After both beats its tag write marks the victim way invalid, because its data may have been overwritten. The miss register is then freed, the error is counted once for the fill, and the sticky status bit is set.
 The demand line that waited on that fill for its own line leaves once, with `line_b_fault` set and its data undefined, and makes no further request.
 A demand line that waited on it only because the fill evicts the line's way is fetched again.
 At most four miss registers of one bank can be live for one set, one for each way. A fifth miss to that set is fetched again until one of them frees.
@@ -577,6 +580,8 @@ Collisions
      - Both lines wait, and enter F0 in the same cycle
    * - Demand line waiting on a fill of its own line that comes back with an error
      - The line leaves once with `line_b_fault` set
+   * - Fill beat with the error bit, and a refused beat of the same request (either one may carry the error)
+     - No second request. The tag write of the failed fill follows once every beat taken is written, and a waiting demand line leaves with `line_b_fault` set
    * - One physical line missed through two sets
      - Each set has its own miss register and its own request
    * - Fill beats of two requests interleaved

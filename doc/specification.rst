@@ -128,6 +128,7 @@ If a full buffer outranked the first line, a run of beats that keeps arriving wo
 
 The first line therefore outranks the full buffer as well, and a beat that arrives for that bank in that cycle is refused.
 It is not written and not counted as dropped. Once both beats of the request are in and every beat taken has been written, the miss register sends the same request again, and the tag write waits for the beats of the new request.
+If either beat of the first request carried an error, the request is not sent again, as described under fill errors.
 A refusal needs two such cycles within one run of back-to-back beats to one bank, the second of them a first line, and costs one more L2 round trip for that line.
 
 A buffer deep enough to need no refusal would cost about 3,100 flops.
@@ -139,6 +140,12 @@ Fill errors
 A fill with an error on either beat is not installed, and its tag write leaves the victim way invalid.
 The demand line that waited on that fill for its own line leaves once, with its fault bit set and no new request, so an L2 error that persists becomes a fetch fault and not an endless refetch.
 A line that waited on the fill only because the fill evicts its way is fetched again.
+
+A miss register whose fill had a refused beat and an error on either beat does not request the line again, since the second answer could never be installed either.
+Once every beat taken is written, its `written` register is set to both beats, and the usual ready condition starts the tag write one cycle later than for a fill without a refused beat.
+Where no beat was written at all, the victim way still holds its old, valid line up to that tag write, which reads the row and marks the way invalid like any other failed fill.
+Only a miss register that took no error sends its request again, and an error on either beat of the second request keeps the line out.
+This saves the L2 one request and two beats, and the waiting demand line leaves with its fault bit one L2 round trip sooner than if the line were requested again.
 
 Hazard rules
 ------------
