@@ -108,6 +108,7 @@ $(eval $(call eco_round,5_3_eco,5_4_eco))
 # The third round is for what the second's route leaves inside the repair
 # margins. With nothing to repair it changes no net and does not route.
 $(eval $(call eco_round,5_4_eco,5_5_eco))
+$(FLOW)/5_5_eco.spef: $(FLOW)/5_5_eco.odb ;
 $(eval $(call stage,6_final,final,$(FLOW)/5_5_eco.odb $(FLOW)/5_5_eco.def))
 $(FLOW)/6_final.def $(FLOW)/6_final.v: $(FLOW)/6_final.odb ;
 
@@ -283,6 +284,11 @@ signoff-full: $(ECO)/1_synth_eco.v
 check-scan-final:
 	$(MAKE) check-scan NETLIST=$(FINAL)/6_final.v
 
+# the release bars on the signed-off database, after make signoff
+.PHONY: release
+release: $(ECO)/1_synth_eco.v
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
+
 # protocol models, outside CI
 model:
 	$(MAKE) -C model
@@ -312,11 +318,11 @@ eco-src: $(ECO_SRC)/.applied
 eco-synth: $(ECO)/1_synth.v
 eco: $(ECO)/6_final.odb
 
-$(eval $(call stamp,eco_src,$(RTL) $(wildcard tb/*.sv tb/*/*.sv) $(ECO_PATCHES)))
+$(eval $(call stamp,eco_src,$(RTL) $(wildcard tb/*.sv tb/*/*.sv) tests/cases/model_counterexamples.txt $(ECO_PATCHES)))
 $(ECO_SRC)/.applied: $(STAMPS)/eco_src.sha256
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
+	cp -r rtl tb tests $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
 	    patch -s -d $(ECO_SRC) -p1 < $$patch || { echo "FAIL $$patch does not apply" >&2; exit 1; }; \
 	done

@@ -62,7 +62,8 @@
       "+test=resets",
       "+test=axi",
       "+test=review",
-      "+test=models"
+      "+test=models",
+      "+test=refusals"
     ],
     "timescale": "1ns/1ps"
   },

@@ -10,11 +10,11 @@ set metals {M1 M2 M3 M4 M5 M6 M7}
 set above {V7 M8 V8 M9 V9 Pad}
 
 # the released database, release 1.2's ECO unless FINAL_DB names another
-set database $root/build/flow/6_final.odb
+set database build/flow/6_final.odb
 if {[info exists ::env(FINAL_DB)]} {
-    set database [file normalize $::env(FINAL_DB)]
+    set database $::env(FINAL_DB)
 }
-read_db $database
+read_db [file join $root $database]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]

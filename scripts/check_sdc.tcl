@@ -26,11 +26,11 @@ close $channel
 # runs. The timer only warns of an object it cannot find, so every warning
 # in its messages counts as a failure.
 read_view_libraries $root/build/platform/asap7 typical
-set database $root/build/flow/6_final.odb
+set database build/flow/6_final.odb
 if {[info exists ::env(FINAL_DB)]} {
-    set database [file normalize $::env(FINAL_DB)]
+    set database $::env(FINAL_DB)
 }
-read_db $database
+read_db [file join $root $database]
 if {![llength $failures]} {
     utl::redirectStringBegin
     set status [catch {read_sdc $sdc} message]

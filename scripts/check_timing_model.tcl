@@ -148,11 +148,11 @@ if {[info exists ::env(MODEL_ROLE)] && $::env(MODEL_ROLE) eq "wrapper"} {
 
 # the block's own timing
 read_view_libraries $platform $corner
-set database $root/build/flow/6_final.odb
+set database build/flow/6_final.odb
 if {[info exists ::env(FINAL_DB)]} {
-    set database [file normalize $::env(FINAL_DB)]
+    set database $::env(FINAL_DB)
 }
-read_db $database
+read_db [file join $root $database]
 
 # the timer takes the extracted wires only through SPEF
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -295,7 +295,7 @@ proc port_path {name direction} {
 set block_table [read_table $out/${corner}_block.tsv]
 set model_table [read_table $out/${corner}_model.tsv]
 set report [open $out/$corner.rpt w]
-puts $report "# $corner: model [file tail $model_lib] against [string map [list $root/ {}] $database], slacks in ps"
+puts $report "# $corner: model [file tail $model_lib] against $database, slacks in ps"
 puts $report "port\tdirection\tsetup_block\tsetup_model\thold_block\thold_model\tlimit\tverdict"
 set outside {}
 set compared 0
