@@ -252,10 +252,16 @@ end;
 
 -- Both beats of the last request written start the tag write. After a refused beat the
 -- line is requested again once every beat taken is written, and the count starts over.
+-- A register that has taken an error goes to the tag write at that point instead,
+-- because its line can never be installed.
 procedure settle(m: id_t);
 begin
   if mshr[m].state = WAIT & mshr[m].got[0] & mshr[m].got[1] then
-    if mshr[m].refused > 0 then
+    if mshr[m].refused > 0 & mshr[m].failed then
+      if mshr[m].queued = 0 then
+        tag_write(m);
+      end;
+    elsif mshr[m].refused > 0 then
       if mshr[m].queued = 0 then
         retire_beats(m);
         mshr[m].state := REQ;
@@ -515,6 +521,11 @@ invariant "refused beat waits only for beats of its request"
         | exists k: slot_t do
             l2[k].live & !l2[k].orphan & l2[k].id = m & !(l2[k].sent[0] & l2[k].sent[1])
           end)
+  end;
+
+invariant "miss register with an error is not requested again"
+  forall m: id_t do
+    mshr[m].state = REQ -> !mshr[m].errored
   end;
 
 invariant "line whose fill failed is not fetched again"

@@ -17,7 +17,7 @@ type
 
   phase_t: enum { RUN, RESET, RESET_SWEEP };
   kind_t: enum { NONE, DEMAND, REPLAY, PROBE };
-  mshr_state_t: enum { FREE, FILL, RMW_READY, RMW_READ, RMW_WRITE, RETIRE };
+  mshr_state_t: enum { FREE, FILL, ABANDON, RMW_READY, RMW_READ, RMW_WRITE, RETIRE };
 
   -- the itlb maps each page to a frame of the same number, so a tag is a page
   addr_t: record
@@ -48,6 +48,7 @@ type
     addr: addr_t;
     victim: way_t;
     sent: array [beat_t] of boolean;
+    refused: array [beat_t] of boolean;
     written: array [beat_t] of boolean;
     failed: boolean;
   end;
@@ -210,6 +211,7 @@ begin
   mshr[m].victim := v;
   for b: beat_t do
     mshr[m].sent[b] := false;
+    mshr[m].refused[b] := false;
     mshr[m].written[b] := false;
   end;
   mshr[m].failed := false;
@@ -265,6 +267,7 @@ begin
   end;
   mshr[i].state := RETIRE;
   undefine mshr[i].sent;
+  undefine mshr[i].refused;
   undefine mshr[i].failed;
 end;
 
@@ -336,7 +339,9 @@ ruleset front: 0..2*LINES; probe: 0..LINES; fill: 0..4*MSHRS; pick: way_t do
     & (front > 0 -> phase = RUN)
     & (front > 0 & front <= LINES -> ftq_count < FTQ_DEPTH)
     & (probe > 0 -> phase = RUN)
-    & (fill > 0 -> (mshr[(fill - 1) / 4].state = FILL & !mshr[(fill - 1) / 4].sent[((fill - 1) / 2) % 2]))
+    & (fill > 0 -> (mshr[(fill - 1) / 4].state = FILL
+                    & !mshr[(fill - 1) / 4].sent[((fill - 1) / 2) % 2]
+                    & !mshr[(fill - 1) / 4].refused[((fill - 1) / 2) % 2]))
     & (pick = 1 -> (f2.kind != NONE & has_free()))
   ==>
   var o: op_t;
@@ -511,6 +516,8 @@ ruleset front: 0..2*LINES; probe: 0..LINES; fill: 0..4*MSHRS; pick: way_t do
         free_mshr(i);
       elsif start_state[i] = RMW_READ then
         mshr[i].state := RMW_WRITE;
+      elsif start_state[i] = ABANDON then
+        mshr[i].state := RMW_READY;
       end;
     end;
     if !isundefined(wait_id) then
@@ -520,12 +527,13 @@ ruleset front: 0..2*LINES; probe: 0..LINES; fill: 0..4*MSHRS; pick: way_t do
     end;
 
     -- fill port into the fill buffer
-    -- A beat that finds the buffer full is refused. The block then asks for the line
-    -- again, which the model shows as the L2 sending that beat again later.
     if fill > 0 then
       m := (fill - 1) / 4;
       if phase = RUN & fill_buf[1].valid then
+        -- a refused beat keeps its error bit
         assert first_served "beat refused while the fill buffer drains";
+        mshr[m].refused[((fill - 1) / 2) % 2] := true;
+        mshr[m].failed := mshr[m].failed | ((fill - 1) % 2 = 1);
       else
         mshr[m].sent[((fill - 1) / 2) % 2] := true;
         if phase = RUN then
@@ -538,6 +546,23 @@ ruleset front: 0..2*LINES; probe: 0..LINES; fill: 0..4*MSHRS; pick: way_t do
           fill_buf[b].id := m;
           fill_buf[b].beat := ((fill - 1) / 2) % 2;
           fill_buf[b].failed := (fill - 1) % 2 = 1;
+        end;
+      end;
+    end;
+
+    -- fill with a refused beat
+    -- Once every beat taken is written, the refused beats of a register that took no error
+    -- may come again, which stands for the second request. A register that took an error
+    -- spends the next cycle in ABANDON, the cycle in which the block sets written to both beats.
+    for i: id_t do
+      if mshr[i].state = FILL & (mshr[i].refused[0] | mshr[i].refused[1])
+         & forall c: beat_t do mshr[i].written[c] | mshr[i].refused[c] end then
+        if mshr[i].failed then
+          mshr[i].state := ABANDON;
+        else
+          for c: beat_t do
+            mshr[i].refused[c] := false;
+          end;
         end;
       end;
     end;

@@ -1,8 +1,13 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-# debian packages the build and checks call
+# debian packages the build and checks call, and with --models the model checker
 packages="make python3 rsync gzip coreutils"
+case "${1:-}" in
+  "") ;;
+  --models) packages="$packages rumur" ;;
+  *) echo "usage: $0 [--models]" >&2; exit 2 ;;
+esac
 missing=""
 for package in $packages; do
   dpkg -s "$package" >/dev/null 2>&1 || missing="$missing $package"
