@@ -1,6 +1,41 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of `ifu` is to be commit d779b2e, once the clean run of that commit (CL11) ends SIGNOFF PASS and `signoff run --release` passes on its database.
+Until then release 1.1 is the signed-off release.
+
+1.2 changes one rule of the miss unit.
+A miss register with a refused fill beat used to request its line again once both beats were in and every beat taken was written, even when a beat that it took, or the refused beat, carried `l2_fill_error`, although that line could never be installed.
+From 1.2 such a register goes to the tag write of a failed fill instead, so the L2 sees one request and two beats for the miss, and a waiting demand line leaves with its fault bit one L2 round trip sooner.
+A register that took no error still requests the line again, and an error on either beat of that second request keeps the line out (doc/interface.rst, fill port).
+Nothing changes at the ports, and the outline, pins, floorplan and locked limits are those of 1.1.
+
+The change is an ECO on release 1.1's routed database.
+rtl/, tb/ and every script of the stages through 6_final are as at bed7e13, so `make signoff` rebuilds 1.1's database first, and `make eco-start` stops unless its 6_final.odb has 1.1's sha256 (999ad1847274...).
+The RTL and testbench changes are patches in eco/, applied to a copy in build/eco/src.
+The ECO starts from 1.1's last round, 5_5_eco, with its DEF and SPEF, and applies eco/ifu_miss_changes.tcl, a change list of 42 cells that scripts/eco_changes.py generates from the routed netlist and checks by simulation against the new RTL's synthesis.
+flow/frozen_eco.tcl places the new cells in free sites with every start cell locked, splits no clock net, adds delay cells for hold where the extracted wires show less than 8 ps, stops before routing unless every start cell is where it was, and routes only the nets whose pins changed.
+signoff/ifu_eco.toml signs off the result with the limits of 1.1 and a [frozen] table that keeps placement, pins, pin order, outline, ports and the clock tree of 1.1's 6_final.
+
+With it, the timing models' arcs on `rst_n` and `axi_rst_n` are written from the block's own paths and compared by the model check (37db8a7), and the views carry 9f01a1b's output tables.
+
+Trial
+~~~~~
+
+On a kept copy of CL10's build (E9b, runs/e9_frozen_eco.rst), the ECO added 42 logic cells and 7 delay cells, kept all 70,806 start cells in place, and routed 109 nets to no marker in 29 minutes.
+Its sign-off run S12 passed every check but the record of figures, with setup +8.8 ps at SS (S10 +10.0), hold +8.0 ps at FF (S10 +1.3), removal of `rst_n` in `shift` +73.2 ps at FF, and the frozen check passing.
+
+Known limits
+~~~~~~~~~~~~
+
+* The worst setup path at SS runs through a new cell, the OR on `u_miss.written[15]`'s input (+8.8 ps in S12).
+* Equivalence compares the layout with release 1.1's synthesized netlist plus the change list, because against a fresh synthesis of the new RTL it left the eight tag parity inputs undecided at its fixed conflict limit (S11). The `rtl` check compares the layout with the new RTL, with 15 of 31,908 points on random runs.
+* A miss register with a refused beat and no error still requests its line again after an invalidate has cancelled it, and a failed fill whose two beats were both refused still marks its victim way invalid though that line was never overwritten. Both cost performance only.
+* The limits of 1.1 on DRC windows, LVS, SRAM models and run time stand.
+
 Release 1.1
 -----------
 

@@ -659,3 +659,31 @@ From C1 on, clocks are propagated through the built trees.
      - bed7e13, CL10's final database, with `--record`
      - `signoff run signoff/ifu.toml`, in full, in CL10's make
      - PASS: 27 pass; setup +10.0 ps at SS, hold +1.3 ps at FF in both modes, removal +72.8 ps (`shift`, FF), port skew 49.2 ps, clock slew 50.9 ps, IR drop 2.46%; every own check passes; release 1.1 (runs/cl10_release_1_1.rst)
+   * - VM7
+     - 37db8a7's flow/views.tcl on CL10's 6_final.odb, in a clone of its own
+     - timing models of three corners with the reset arcs from the block's own paths, and their checks
+     - `rst_n` and `axi_rst_n` setup within 0.001 ps of the block at SS, TT and FF (S10's views: +319.0/+322.2 ps at SS, +236.8/+241.9 at TT, +190.5/+196.0 at FF); 5,402 port checks a corner, 0 outside; write_timing_model's own reset arcs fail on exactly those two ports (tests/cases/bad_inputs/model_reset_credit.tcl)
+   * - M1
+     - working tree of 00b7efb, `make -C model`, Rumur 2025.02.02 on 4 threads
+     - both protocol models with the release 1.2 rule, and ifu_l2 with the rule of release 1.1 and the new invariant
+     - ifu_l2 2,364,920 states in 84 s and ifu_pipe 756,520 states in 227 s, no error; the old rule breaks the invariant in 12 steps (L2-13, doc/models.rst)
+   * - F8
+     - d779b2e's eco/ifu_tb.patch in a scratch clone with the new RTL
+     - `--only design,bench,coverage,mutants`
+     - PASS; 10 bench runs, 776 of 776 lines and 338 of 340 branches, mutants 28 of 30 and 20 of 20; every error-and-refusal case of `+test=refusals` and L2-13 fails on release 1.1's RTL
+   * - E9a
+     - 54249ee's flow/frozen_eco.tcl on a hard-linked copy of CL10's build
+     - the change list and `repair_timing -hold` on 5_5_eco, route
+     - 42 cells and 2 hold buffers, every start cell in place, 0 router markers; the repair's +8.0 ps of hold was +0.47 ps on the extracted wires (runs/e9_frozen_eco.rst)
+   * - S11
+     - E9a's database with the new RTL's own synthesis as files.synth
+     - every check but the function group
+     - FAIL: equivalence left 8 tag parity inputs undecided; setup +10.3 ps, hold +1.3 ps at FF; frozen check passes
+   * - E9b
+     - d779b2e's flow/frozen_eco.tcl on the same copy
+     - the change list, delay cells on the extracted wires, route
+     - 42 cells and 7 delay cells, 70,806 start cells in place, 109 nets routed in 29 minutes to 0 markers; the round's hold +8.00 ps before routing and +7.06 ps on its own extraction
+   * - S12
+     - d779b2e, E9b's database
+     - `signoff run signoff/ifu_eco.toml`, in full
+     - 29 pass, `record` fails for want of an `ifu_eco` row; setup +8.8 ps at SS, hold +8.0 ps at FF, removal +73.2 ps; frozen: 49 cells added, 0 removed, resized or moved, 347 nets rerouted
