@@ -687,3 +687,11 @@ From C1 on, clocks are propagated through the built trees.
      - d779b2e, E9b's database
      - `signoff run signoff/ifu_eco.toml`, in full
      - 29 pass, `record` fails for want of an `ifu_eco` row; setup +8.8 ps at SS, hold +8.0 ps at FF, removal +73.2 ps; frozen: 49 cells added, 0 removed, resized or moved, 347 nets rerouted
+   * - R12
+     - d779b2e, E9b's database
+     - `signoff run signoff/ifu_eco.toml --release`, stopped when CL11 reached detailed routing, so that the router would not meet the memory limit
+     - the 21 checks that ran before the stop passed, through `power`; `rtl`, `ir`, `routing`, `drc`, the timing group, `goals` and `record` did not run
+   * - CI20
+     - 00b7efb, a clean clone with an empty HOME
+     - .ci/run
+     - pass in 1,428 s beside CL11's first stages and S12
