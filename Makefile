@@ -289,6 +289,16 @@ check-scan-final:
 release: $(ECO)/1_synth_eco.v
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
 
+# worst setup and hold path through each cell that release 1.2's ECO added,
+# at each corner on the sign-off run's own parasitics, after make signoff
+# (build/eco/paths_<corner>.tsv; runs/cl12_release_1_2.rst)
+.PHONY: eco-paths
+eco-paths: $(FINAL)/6_final.odb
+	for pair in slow:SS typical:TT fast:FF; do \
+	    EP_CORNER=$${pair%%:*} EP_SPEF=$(SIGNOFF_OUT)/full/parasitics/$${pair##*:}.spef \
+	    $(OPENROAD) -log $(LOGS)/eco_paths_$${pair%%:*}.log scripts/eco_paths.tcl > /dev/null || exit 1; \
+	done
+
 # protocol models, outside CI
 model:
 	$(MAKE) -C model
