@@ -234,22 +234,22 @@ The rule itself was worked through the RTL for an error on the taken beat, on th
      - A tag write started through a new term in `ready` puts a gate and a wire in series on S10's worst setup path (`u_miss.g_mshr[0].addr_q[0]` through `ready`, `first_index` and the new slot's parity to the odd tag macro's `wd_in[101]`, +10.0 ps at SS), and `ready` also feeds both banks' F0 select
      - High
      - A failed register with a refused beat has `written` set to both beats, so the existing `ready` starts the tag write a cycle later, and the resend condition gains "no error taken". Only the D inputs of `need_request`, `sent`, `got`, `written` and `refused` change
-     - eco/ifu_miss.patch. The change list (eco/ifu_miss_changes.tcl) puts a gate on the resend net of each miss register and an OR on each `written` input, and no cell of `ready` or the tag path; in S12 the tag path of S10 is no longer the worst setup path (runs/e9_frozen_eco.rst)
+     - eco/ifu_miss.patch. The change list (eco/ifu_miss_changes.tcl) puts a gate on the resend net of each miss register and an OR on each `written` input, and no cell of `ready` or the tag path; in S12 and in the release run S13 the tag path of S10 is no longer the worst setup path (runs/e9_frozen_eco.rst, runs/cl12_release_1_2.rst)
    * - W2
      - The release rounds re-centre or split clock nets and leave resized cells unlocked for legalisation, so the frozen placement check fails
      - High
      - flow/frozen_eco.tcl locks every start cell, splits no clock net, repairs setup by threshold-voltage and pin swaps only and hold by delay cells in free sites, and stops before routing unless every start cell is where it was
-     - E9b: 70,806 start cells kept in place, 49 cells added; S12's frozen check: 0 cells removed, resized or moved
+     - E9b and CL12: 70,806 start cells kept in place, 49 cells added; the frozen check of S12 and of S13: 0 cells removed, resized or moved
    * - W3
      - A change to the release rounds' scripts rebuilds 5_3 to 5_5 and gives a 6_final that was never signed off, and equal databases have been shown only on the AMD EPYC machine
      - High
      - No input of the stages through 6_final changes. `make eco-start` checks 6_final.odb against release 1.1's sha256 (eco/release_1_1.sha256) and the ECO does not start on a mismatch
-     - `make check-eco-bad`: another database fails the start check (`build/flow/5_5_eco.odb: FAILED`); CL11 names the machine
+     - `make check-eco-bad`: another database fails the start check (`build/flow/5_5_eco.odb: FAILED`); CL12, on the AMD EPYC machine kind with 15 cores, rebuilt 6_final.odb with release 1.1's sha256 (`build/flow/6_final.odb: OK`, runs/cl12_release_1_2.rst)
    * - W4
      - A round started from 6_final has no parasitics to read
      - Low
      - The ECO starts from 5_5_eco's database, DEF and SPEF, which the final stage turns into 6_final unchanged
-     - E9b: every unchanged net read from 5_5_eco's SPEF; the round's hold (+7.06 ps on its own extraction) within 1 ps of S12's (+8.0 ps)
+     - E9b and CL12: every unchanged net read from 5_5_eco's SPEF; the round's hold (+7.06 ps on its own extraction) within 1 ps of S12's and S13's (+8.0 ps)
    * - W5
      - The pipeline model cannot reach the new tag write, in particular a failed register with no beat written whose victim way still holds a valid line
      - Low

@@ -4,8 +4,9 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 of `ifu` is to be commit d779b2e, once the clean run of that commit (CL11) ends SIGNOFF PASS and `signoff run --release` passes on its database.
-Until then release 1.1 is the signed-off release.
+Release 1.2 of `ifu` is commit 77e5e78.
+`make signoff SIGNOFF_ARGS=--record` ran in one clean clone of that commit (CL12), with build/ a link of its own and an empty HOME, without a stop from synthesis to the end of `signoff run` in 3 hours 41 minutes on 15 AMD EPYC cores.
+It rebuilt release 1.1's final database with 1.1's sha256 and made the change below as an ECO on it; its sign-off run S13 ended SIGNOFF PASS with 28 checks passing, the frozen check among them, and none open, every own check passed in the same make, and `signoff run --release` (R13) then passed on the same database (runs/cl12_release_1_2.rst).
 
 1.2 changes one rule of the miss unit.
 A miss register with a refused fill beat used to request its line again once both beats were in and every beat taken was written, even when a beat that it took, or the refused beat, carried `l2_fill_error`, although that line could never be installed.
@@ -28,12 +29,22 @@ Trial
 On a kept copy of CL10's build (E9b, runs/e9_frozen_eco.rst), the ECO added 42 logic cells and 7 delay cells, kept all 70,806 start cells in place, and routed 109 nets to no marker in 29 minutes.
 Its sign-off run S12 passed every check but the record of figures, with setup +8.8 ps at SS (S10 +10.0), hold +8.0 ps at FF (S10 +1.3), removal of `rst_n` in `shift` +73.2 ps at FF, and the frozen check passing.
 
+Results
+~~~~~~~
+
+Against S10 (release 1.1), S13 has setup +8.8 ps at SS (+10.0), hold +8.0 ps at FF (+1.3) and +12.8 and +13.5 ps at SS and TT (+7.2 and +5.8), removal in `shift` +73.2 ps at FF (+72.8), port skew 49.1 ps (49.2), clock slew 50.9 ps (50.9), 64,923 placed cells (64,874), SLVT 7.9% (7.9%), 657,323 um of wire (656,919), IR drop 2.46% (2.46%) and 70.9 mW on the workload (70.9 mW, an estimate).
+The frozen check found 49 cells added and none removed, resized or moved, with placement, pins, pin order, outline, ports and clock tree unchanged, and 347 nets rerouted.
+In the views every input, `rst_n` and `axi_rst_n` included, matches the block within 0.1 ps, and every output within 0.6 ps, at SS, TT and FF.
+These figures equal those of the trial above.
+
 Known limits
 ~~~~~~~~~~~~
 
-* The worst setup path at SS runs through a new cell, the OR on `u_miss.written[15]`'s input (+8.8 ps in S12).
+* The worst setup path at SS runs through a new cell, the OR on `u_miss.written[15]`'s input (+8.8 ps in S13). The view sessions' own extraction, on which the hand-off SPEF and the timing models are written, reads that path 3.3 ps worse than sign-off's (EP1).
 * Equivalence compares the layout with release 1.1's synthesized netlist plus the change list, because against a fresh synthesis of the new RTL it left the eight tag parity inputs undecided at its fixed conflict limit (S11). The `rtl` check compares the layout with the new RTL, with 15 of 31,908 points on random runs.
 * A miss register with a refused beat and no error still requests its line again after an invalidate has cancelled it, and a failed fill whose two beats were both refused still marks its victim way invalid though that line was never overwritten. Both cost performance only.
+* Of the new bench cases, ERROR_RESENT and L2-13c pass on release 1.1's RTL as well, since they check the part of the rule that did not change, and the exit cycle of the BOTH_REFUSED cases was read from a run of the RTL.
+* A release 1.1 database with 1.1's sha256 has been rebuilt only on the AMD EPYC machine kind, so the ECO's start check may stop the run on another machine kind.
 * The limits of 1.1 on DRC windows, LVS, SRAM models and run time stand.
 
 Release 1.1

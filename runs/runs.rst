@@ -399,6 +399,26 @@ From C1 on, clocks are propagated through the built trees.
      - 1 router marker after detailed route, 0 after each ECO round
      - 49.0%; 656,919 um and 670,176 vias
      - :doc:`cl10_release_1_1`
+   * - CL11
+     - d779b2e, a clean clone with build/ a link of its own and an empty HOME, `make signoff SIGNOFF_ARGS=--record`
+     - ended by the session stop during the retry step of the first release 1.1 round, before the ECO
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`cl12_release_1_2`
+   * - CL12
+     - 77e5e78, a clean clone with build/ a link of its own and an empty HOME, `make signoff SIGNOFF_ARGS=--record`, uninterrupted
+     - release 1.1's 6_final.odb with its sha256, release 1.2's frozen ECO, GDS, views and sign-off run S13, 3 h 41 min on the AMD EPYC machine
+     - +0.0030 on the ECO round's own extraction
+     - 0.00
+     - +0.0071 on the ECO round's own extraction
+     - as in CL10
+     - 0 router markers after the ECO round
+     - 49.0%; 657,323 um and 670,941 vias
+     - :doc:`cl12_release_1_2`
 
 .. list-table:: Sign-off runs
    :header-rows: 1
@@ -695,3 +715,19 @@ From C1 on, clocks are propagated through the built trees.
      - 00b7efb, a clean clone with an empty HOME
      - .ci/run
      - pass in 1,428 s beside CL11's first stages and S12
+   * - CI21
+     - 77e5e78, a clean clone with an empty HOME
+     - .ci/run
+     - pass in 1,054 s beside CL12's first stages
+   * - S13
+     - 77e5e78, CL12's final database (build/eco), with `--record`
+     - `signoff run signoff/ifu_eco.toml`, in full, in CL12's make
+     - PASS: 28 pass, frozen included; setup +8.8 ps at SS, hold +8.0 ps at FF in both modes, removal +73.2 ps (`shift`, FF), port skew 49.1 ps, clock slew 50.9 ps, IR drop 2.46%; frozen: 49 cells added, 0 removed, resized or moved, 347 nets rerouted; every own check passes; release 1.2 (runs/cl12_release_1_2.rst)
+   * - EP1
+     - scripts/eco_paths.tcl on CL12's final database, by hand after S13
+     - worst setup and hold through each of the 49 added cells in `func` at SS, TT and FF, on S13's parasitics and on the view sessions' extraction
+     - on S13's parasitics the worst, +8.81 ps at SS through `eco_written_or_15`, equals S13's worst setup; on the views' extraction the same path reads +5.49 ps; every added cell has 20 ps of hold or more at FF (runs/cl12_release_1_2.rst)
+   * - R13
+     - 77e5e78, CL12's final database, after S13
+     - `make release`: `signoff run signoff/ifu_eco.toml --release`, in CL12's clone, 14 minutes
+     - PASS: 29 pass; `record` compares the 18 recorded figures with S13's `ifu_eco` rows; lock not applicable in the clone (runs/cl12_release_1_2.rst)
