@@ -36,7 +36,7 @@ Both are on M5, 144 bits each side of the centre line with a 3 um gap at the cen
 scripts/check_floorplan.tcl fails when any bit pair is apart.
 The pin order for the neighbours' floorplans is kept in doc/pins, one file for each edge, as written by scripts/pin_order.tcl from the routed database.
 `make views` writes the files again to build/views/pins and stops when they differ from doc/pins.
-The files in doc/pins were written from CL3's database, and the views of CL3 and of CL10 (release 1.1) matched them.
+The files in doc/pins were written from CL3's database, and the views of CL3, of CL10 (release 1.1) and of CL12 (release 1.2) matched them.
 
 In the SDC files the port budgets count from the clock arrival at one register, named by `-reference_pin`, which is the register nearest the mean arrival at TT.
 
@@ -53,7 +53,7 @@ A model may read at most 3 ps more hold slack than the block, and otherwise diff
 The block bounds each reset wire by one period with the clock latency ignored (a max delay in ifu_func.sdc).
 write_timing_model turns that bound into a setup check against the clock and credits the insertion delay to the synchronisers, which the bound never counted (319 ps on `rst_n` and 322 ps on `axi_rst_n` at SS in release 1.1's views).
 flow/views.tcl therefore reads the latency-free bounds from the timer's own SDC and writes the setup arcs of `rst_n` and `axi_rst_n` from the block's derated data path and margin with no clock, and the timing model check compares them like every other input.
-On release 1.1's database the two arcs then matched the block within 0.001 ps at SS, TT and FF, and write_timing_model's own arcs fail the check (tests/cases/bad_inputs/model_reset_credit.tcl: `rst_n setup ... (+209.1, limit 43.9)` at FF).
+On release 1.1's database (VM7) and in release 1.2's delivered views (CL12) the two arcs matched the block within 0.001 ps at SS, TT and FF, and write_timing_model's own arcs fail the check (tests/cases/bad_inputs/model_reset_credit.tcl: `rst_n setup ... (+209.1, limit 43.9)` at FF).
 The chip's timer must apply the delivered SDC's bound to these arcs, as it does to the block.
 
 Timing models
@@ -77,16 +77,16 @@ The model is written with the func SDC's BUFx2 driving cell on every input and w
 The pin capacitances are the block's own wire and pins, and no arc holds the delay of a port's driving cell, so the chip's timer adds its own driver's delay into the model's pin capacitance and its own load on each output.
 The arcs assume an input slew close to a BUFx2's (about 40 ps at SS on the clock pins).
 
-.. list-table:: Model slack minus the block's own on CL10's database, median and range over the ports with timing on both sides (ps)
+.. list-table:: Model slack minus the block's own, release 1.1's views on CL10's database and release 1.2's on CL12's, median and range over the ports with timing on both sides (ps)
    :header-rows: 1
 
    * - Ports, side
      - SS, 1.1
-     - SS, main
+     - SS, 1.2
      - TT, 1.1
-     - TT, main
+     - TT, 1.2
      - FF, 1.1
-     - FF, main
+     - FF, 1.2
    * - 955 inputs, setup
      - 0.0 (0.0 to 0.0)
      - 0.0 (0.0 to 0.0)
@@ -117,15 +117,15 @@ The arcs assume an input slew close to a BUFx2's (about 40 ps at SS on the clock
      - -0.2 (-0.4 to -0.1)
 
 The columns marked 1.1 are the delivered views of release 1.1, checked in CL10's own make (runs/cl10_release_1_1.rst).
-The columns marked main are the views of 9f01a1b written on the same database (VM6) and have not been through a clean `make signoff`.
+The columns marked 1.2 are the delivered views of release 1.2, written with 9f01a1b's output tables and 37db8a7's reset arcs from CL12's final database and checked in CL12's own make (runs/cl12_release_1_2.rst); in 1.2 the inputs' setup rows also count `rst_n` and `axi_rst_n` (957 ports), which 1.1's check listed without comparing.
 A positive difference is optimistic, and the report gives slacks to 0.1 ps.
 Each input's check arcs count its data from the port, with the delay of its driving cell into the port net's whole load taken off, so the chip's timer, which drives the model pin into that capacitance, finds the block's own slack.
 No port was outside the check's tolerance, and the hold side is at most 0.1 ps optimistic, so a neighbour's hold check needs no margin against the model.
 In 1.1's views every output reads 2.6 to 6.2 ps early, which makes its setup that much optimistic and its hold pessimistic, so a neighbour capturing an output of 1.1 needs that much setup margin against the model.
 The SDC's 4 fF on the clock port slows the block's routed driver and the slew into the first clock buffer by 15.2 ps at the reference register at SS, and the lumped driver by 10.2 ps (CL10, nominal), and 1.1 moved the clock tables by the lumped driver alone.
-9f01a1b moves them by the lumped driver less that growth, and the outputs then read within 0.6 ps of the block.
+9f01a1b moves them by the lumped driver less that growth, and in 1.2's views the outputs read within 0.6 ps of the block.
 Paths through the SRAM macros rest on the macros' typical-only models with a 10% derate at every corner, so their timing is an estimate.
-The two reset ports are the exception given above.
+In 1.1's views the two reset ports are the exception given above.
 
 Clocks
 ------
@@ -134,7 +134,7 @@ Clocks
 The block's constraints add those 30 ps to the uncertainty of paths between the two clocks.
 Inside the block both trees end at the same mean insertion delay, within 30 ps at every corner (scripts/check_clocks.tcl), so the chip balances the two ports as one.
 
-.. list-table:: Mean clock arrival at the registers (sign-off run S10, routed and extracted)
+.. list-table:: Mean clock arrival at the registers (sign-off run S13 of release 1.2, routed and extracted)
    :header-rows: 1
 
    * - Corner
@@ -142,13 +142,13 @@ Inside the block both trees end at the same mean insertion delay, within 30 ps a
      - `axi_clk` (ps)
    * - SS
      - 364.2
-     - 370.3
+     - 370.4
    * - TT
-     - 270.5
-     - 276.0
+     - 270.4
+     - 276.1
    * - FF
-     - 217.3
-     - 221.7
+     - 217.2
+     - 221.8
 
 `make check-clocks` prints the mean over all registers of each tree for the same database, and the timing models carry the routed values.
 
@@ -162,8 +162,8 @@ Inside the block, flow/pdn.tcl draws rails on M1 and M2 along every row, north-s
 Every third M7 strap of a net runs under a feed column, and each feed point is an M7 pin on that strap.
 The reasons for the widths and pitches are in doc/floorplan.rst (Power grid).
 
-The tables below are written by `make grid-table GRID_RUN=S10` (scripts/grid_table.py) from the routed database build/flow/6_final.odb and from the output of sign-off run S10 on that database in build/signoff/full (report.json and the IR solver's files in ir/).
-Every figure in them is from S10, on the delivered database of run CL10 (release 1.1).
+The tables below are written by `make grid-table GRID_RUN=S13` (scripts/grid_table.py) from the routed database build/eco/6_final.odb and from the output of sign-off run S13 on that database in build/signoff/full (report.json and the IR solver's files in ir/).
+Every figure in them is from S13, on the delivered database of run CL12 (release 1.2).
 Coordinates are centres from the die's lower-left corner.
 
 .. include:: grid_feeds.rst
@@ -182,7 +182,7 @@ The current of a feed point is the sum over the resistors that have one end on M
 The window is needed because the solver places M7 nodes 0.64 um apart along a strap, which can miss a 0.544 um pin, so the source node of VDD 1 lies at y = 19.200 um, just south of its pin.
 Summing magnitudes is right only while every such resistor carries current away from the point, so the script fails unless each net's feed currents add up to the workload power over the supply within 1%.
 
-The drop is S10's static analysis with the workload's power at TT and ideal sources at the feed points, and both nets are within the specification's 3% (21 mV).
+The drop is S13's static analysis with the workload's power at TT and ideal sources at the feed points, and both nets are within the specification's 3% (21 mV).
 VSS is the worse net, with 3.8 mV to spare at the west data macro (`u_bank_even.u_data_0`), where its nearest column is 20 um further in than the VDD column.
 The largest currents enter near the data macros, which draw the most per area.
 
@@ -203,7 +203,7 @@ Electromigration limits of the pins and straps, the drop at the SS and FF corner
 Power
 -----
 
-On the workload of the testbench, at TT with the extracted parasitics and the workload's own activity, the block draws 70.9 mW (S10, on CL10's database), of which 52.5 mW is the macros, 5.4 mW the clock trees and 1.4 mW leakage.
+On the workload of the testbench, at TT with the extracted parasitics and the workload's own activity, the block draws 70.9 mW (S13, on CL12's database; S10 on release 1.1's read the same), of which 52.5 mW is the macros, 5.4 mW the clock trees and 1.4 mW leakage.
 The macro power adds the specification's 3 mW for each data macro and 2 mW for each tag macro, all reading every cycle, to their Liberty figures, and the macros have only a typical model, so the figure is an estimate.
 The grid's drop at that power is given under Power grid.
 
