@@ -731,3 +731,7 @@ From C1 on, clocks are propagated through the built trees.
      - 77e5e78, CL12's final database, after S13
      - `make release`: `signoff run signoff/ifu_eco.toml --release`, in CL12's clone, 14 minutes
      - PASS: 29 pass; `record` compares the 18 recorded figures with S13's `ifu_eco` rows; lock not applicable in the clone (runs/cl12_release_1_2.rst)
+   * - CI22
+     - ed2f2ba, a clean clone with an empty HOME
+     - .ci/run
+     - pass in 969 s, alone on the machine after CL12
