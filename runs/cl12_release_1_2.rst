@@ -6,7 +6,7 @@ It started at 08:07:11 on 2026-12-23, at the beginning of a session, and ran wit
 `make release` (`signoff run signoff/ifu_eco.toml --release`, run R13) followed in the same clone on the same database.
 
 The clean run of d779b2e (CL11) had been started at 05:37 on the same day in an earlier session and was ended by that session's stop during the retry step of the first release 1.1 round, so it never reached the ECO.
-77e5e78 differs from d779b2e only in the README, doc/, runs/, the protocol models and scripts/install_deps.sh (Rumur with `--models`), none of which is an input of a stage or of `signoff`.
+77e5e78 differs from d779b2e only in the README, doc/, two records in runs/ (runs.rst and e9_frozen_eco.rst, not signoff.csv), the protocol models and scripts/install_deps.sh (Rumur with `--models`), none of which is an input of a stage or of `signoff`.
 CL12 is a new clean run of 77e5e78, not a resumed CL11.
 
 Its sign-off run, S13, ended SIGNOFF PASS with the frozen check applicable and passing, and every own check in the same make passed:
@@ -26,7 +26,7 @@ doc/grid_feeds.rst (`make grid-table GRID_RUN=S13`) and doc/images/routed.png (`
 The start
 ---------
 
-Every stage through 6_final was rebuilt from the committed files of release 1.1, and `make eco-start` read:
+Every stage through 6_final was rebuilt from files whose content is that of release 1.1 (bed7e13), and `make eco-start` read:
 
 .. code-block:: text
 

@@ -735,3 +735,7 @@ From C1 on, clocks are propagated through the built trees.
      - ed2f2ba, a clean clone with an empty HOME
      - .ci/run
      - pass in 969 s, alone on the machine after CL12
+   * - CI23
+     - a099c53, a clean clone with an empty HOME
+     - .ci/run
+     - pass in 966 s, alone on the machine
