@@ -4,7 +4,7 @@ Interface
 The block `ifu` sits between the branch predictor and the backend on the west, the predecoder on the north, the L2 on the south and the control bus on the east.
 Every port is synchronous to `clk` except the AXI4-Lite port, which is synchronous to `axi_clk`.
 Every output leaves a register.
-All widths below use `IW`, the FTQ index width, which is `$clog2(FTQ_DEPTH)` from `ifu_pkg` (5 for 32 entries).
+All widths below use `IW`, the FTQ index width, which is `$clog2(FTQ_DEPTH)` from `ifu_pkg` (5 for its 24 entries).
 
 Addresses
 ---------
@@ -64,17 +64,17 @@ No port accepts a transfer while the logic behind it is in reset.
 
 A `clk` reset (`rst_n` low):
 
-* From the first `clk` edge after `rst_n` falls until the sweep ends, `bp_ready`, every `line_*_valid`, `commit_info_valid` and `l2_req_valid` are low and `tlb_*_req_valid` is low.
+* From the second `clk` edge after `rst_n` falls until the sweep ends, `bp_ready`, every `line_*_valid`, `commit_info_valid` and `l2_req_valid` are low and `tlb_*_req_valid` is low.
 * It empties the FTQ, the pipeline and the miss registers, clears the way predictor, the counters and the sticky status bits, and sets the epoch to 0.
 * After `rst_n` rises, the synchroniser releases the logic two `clk` edges later, and a sweep of 64 cycles then writes every tag row of both banks invalid. `bp_ready` rises in the cycle after the sweep ends, and an enqueue is accepted in that first cycle.
 * Fills that arrive while `rst_n` is low or during the sweep are dropped and are not counted.
 * The L2 must discard every outstanding request of the block while `rst_n` is low. Beats of a fill that the L2 had already started may still arrive later. After the sweep such a beat is dropped and counted unless its id and line address match a live miss register whose request the L2 has taken and which still expects that beat number. A beat that does match carries the same bytes, because the cache is read-only.
-* The AXI4-Lite slave keeps working. Its registers keep their values, and counters and status read as zero while `rst_n` is low.
+* The AXI4-Lite slave keeps working. Its registers keep their values, and counters and status read as zero in a read accepted after `rst_n` has been low for two `clk` cycles.
 * A command written while `rst_n` is low is discarded, because the core side loads its copy of each command toggle from the register while in reset.
 
 A control reset (`axi_rst_n` low):
 
-* `s_axi_awready`, `s_axi_wready`, `s_axi_arready`, `s_axi_bvalid` and `s_axi_rvalid` are low from the first `axi_clk` edge after `axi_rst_n` falls until the first `axi_clk` edge after the synchroniser releases the slave. A transfer in flight is abandoned, and the master must start it again.
+* `s_axi_awready`, `s_axi_wready`, `s_axi_arready`, `s_axi_bvalid` and `s_axi_rvalid` are low from the second `axi_clk` edge after `axi_rst_n` falls until the first `axi_clk` edge after the synchroniser releases the slave. A transfer in flight is abandoned, and the master must start it again.
 * Every control register returns to its reset value, and fetch continues under those values. Counters and status on `clk` keep counting.
 * No command fires. While `axi_rst_n` is low the core side's copy of each command toggle follows the register.
 * After release, a transfer offered in the first `axi_clk` cycle in which the ready signals are high is accepted.
@@ -167,7 +167,7 @@ The epoch bit flips at each redirect.
 `redirect_index` must lie between the entry after the last one committed in the same cycle and the tail, both included.
 
 A commit frees entries from the head.
-The backend commits only entries whose lines it has received, or entries whose remaining lines a redirect has discarded.
+The backend commits only entries whose lines it has received, at the earliest in the cycle after the last of them is on the north pins, or entries whose remaining lines a redirect has discarded.
 
 Instruction TLB (west)
 ----------------------
@@ -368,11 +368,12 @@ L2 requests and fills (south)
 
 A request stays valid, unchanged, until the cycle in which `l2_req_ready` is high.
 Requests of different miss registers may go in any order.
-The L2 answers each request with exactly two beats, one of each number, in either order, and may interleave beats of different requests, at most one beat per cycle.
+The L2 answers each request with exactly two beats, one of each number, in either order, the first of them in the cycle after the one in which the L2 takes the request, or later. It may interleave beats of different requests, at most one beat per cycle.
 There is no back-pressure on fills.
 A beat is taken only when its id and line address match a live miss register whose request the L2 has taken and which has not yet taken that beat number. Any other beat is dropped and counted, and sets the sticky status bit.
 
 Such a beat is refused if, in the cycle after it is on the pins, its bank's fill buffer is full and the first line after a redirect holds that bank.
+The first line after a redirect is every line of the first group issued after it, in either bank, also when its blocks come later or `decode_stall` or a sweep holds it.
 A refused beat is neither written nor counted as dropped.
 The error bit of a refused beat counts as that of any other beat.
 Once both beats of the request are in, and every beat taken from it has been written, a miss register with a refused beat does one of two things:
@@ -438,7 +439,7 @@ The slave takes a write when both the address and the data are offered, and hold
 It takes one read at a time in the same way.
 A write and a read accepted in the same cycle are both served, and a read of the register that is being written returns the value from before the write.
 `s_axi_wstrb` selects the bytes written.
-An address with bits 1:0 not zero gets SLVERR (2'b10), and an address that names no register gets DECERR (2'b11). Neither changes any register, and such a read returns zero.
+An address with bits 1:0 not zero gets SLVERR (2'b10), whatever it names, and an address that names no register gets DECERR (2'b11). Neither changes any register, and such a read returns zero.
 Writes to read-only registers and to read-only fields are ignored and get OKAY.
 
 Registers
@@ -471,12 +472,12 @@ Registers
      - `ERRINJ`
      - RW
      - 0
-     - [0] even bank, [1] odd bank: while set, every tag write of that bank stores the parity bit inverted
+     - [0] even bank, [1] odd bank: while set, every tag write of that bank stores the parity bit inverted in every slot that the write changes (the way written, a copy that an install clears, and every slot of a sweep step)
    * - 0x10
      - `STATUS`
      - RO
      - 0
-     - [0] a sweep is running, [1] tag parity error seen, [2] fill error seen, [3] fill beat dropped. Bits 1 to 3 are sticky
+     - [0] a sweep is running or waits to start, [1] tag parity error seen, set by such a lookup as `PARITY` counts, [2] fill error seen, [3] fill beat dropped. Bits 1 to 3 are sticky
    * - 0x20
      - `LINES`
      - RO
@@ -501,7 +502,7 @@ Registers
      - `PARITY`
      - RO
      - 0
-     - Tag reads with a parity error in some way
+     - F2 lookups of demand lines, replays and probes that find bad parity in any slot of the row, while `CTRL[1]` is set
    * - 0x34
      - `DROPPED`
      - RO
@@ -516,7 +517,7 @@ Registers
      - `FILLERR`
      - RO
      - 0
-     - Fills with the error bit set
+     - Fills with the error bit set, also of miss registers that an invalidate cancelled
 
 `CTRL`, `CMD` and `ERRINJ` live on `axi_clk` and are read by the core logic as synchronous values.
 Counters and `STATUS` live on `clk`, so that no event is lost, and the slave reads them as synchronous values.
@@ -570,7 +571,7 @@ Collisions
      - The beat is taken as usual
    * - Two demand misses, or a demand miss and a prefetch, to one line and set
      - The second joins the live miss register; one request goes to the L2
-   * - Prefetch probe of a line that has a live miss register, or that hits
+   * - Prefetch probe of a line that has a live miss register, that hits, or that finds no free miss register
      - The probe is dropped
    * - Read of a line whose fill is in progress
      - The victim way counts as invalid from the first beat written until the end of the cycle after the tag write, so the read misses and waits on that miss register

@@ -101,7 +101,7 @@ The model starts with `rst_n` asserted, so every run begins with the reset sweep
      - 8
    * - FTQ entries, one line each
      - 2
-     - 32
+     - 24
    * - Fill buffer
      - 2 beats
      - 2 beats per bank
