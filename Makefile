@@ -7,13 +7,17 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 PLATFORM := build/platform/asap7
 FLOW := build/flow
 
-# the released database: release 1.2, the ECO on release 1.1's build/flow
+# the released database: release 1.3, the ECO on release 1.2's build/eco,
+# which is the ECO on release 1.1's build/flow
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-FINAL := $(ECO)
+CSR_ECO := build/csr_eco
+CSR_SRC := $(CSR_ECO)/src
+CSR_PATCHES := $(sort $(wildcard eco/csr/*.patch))
+FINAL := $(CSR_ECO)
 export FINAL_DB := $(FINAL)/6_final.odb
-SIGNOFF_CONFIG := signoff/ifu_eco.toml
+SIGNOFF_CONFIG := signoff/ifu_csr_eco.toml
 STAMPS := $(FLOW)/stamps
 LOGS := $(FLOW)/logs
 RTL ?= $(sort $(wildcard rtl/*.sv))
@@ -231,7 +235,7 @@ ci:
 	$(MAKE) -j2 --output-sync=recurse ci-function ci-flow
 	$(MAKE) ci-early
 
-ci-function: $(ECO_SRC)/.applied
+ci-function: $(CSR_SRC)/.applied
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 ci-early: $(FLOW)/3_3_place.odb
@@ -276,9 +280,10 @@ check-final: $(FINAL)/6_final.odb
 signoff: $(FINAL)/6_final.gds views
 	$(MAKE) -k -j7 --output-sync=recurse signoff-full check-scan-final check-reset-x check-clocks \
 	    check-port-clocks check-final check-internal check-views \
-	    RESET_X_NETLIST=$(ECO)/1_synth.v INTERNAL_RTL=$(ECO_SRC)/rtl INTERNAL_DESIGN=eco/design.json
+	    RESET_X_NETLIST=$(CSR_ECO)/1_synth.v INTERNAL_RTL=$(CSR_SRC)/rtl INTERNAL_CHECKS=$(CSR_SRC)/tb/internal \
+	    INTERNAL_DESIGN=eco/csr/design.json
 
-signoff-full: $(ECO)/1_synth_eco.v
+signoff-full: $(CSR_ECO)/1_synth_eco.v
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS)
 
 check-scan-final:
@@ -286,16 +291,17 @@ check-scan-final:
 
 # the release bars on the signed-off database, after make signoff
 .PHONY: release
-release: $(ECO)/1_synth_eco.v
+release: $(CSR_ECO)/1_synth_eco.v
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
 
-# worst setup and hold path through each cell that release 1.2's ECO added,
-# at each corner on the sign-off run's own parasitics, after make signoff
-# (build/eco/paths_<corner>.tsv; runs/cl12_release_1_2.rst)
+# worst setup and hold path through each cell that the ECOs added, at each
+# corner on the sign-off run's own parasitics, after make signoff
+# (build/csr_eco/paths_<corner>.tsv)
 .PHONY: eco-paths
 eco-paths: $(FINAL)/6_final.odb
 	for pair in slow:SS typical:TT fast:FF; do \
 	    EP_CORNER=$${pair%%:*} EP_SPEF=$(SIGNOFF_OUT)/full/parasitics/$${pair##*:}.spef \
+	    EP_OUT=$(FINAL)/paths_$${pair%%:*}.tsv \
 	    $(OPENROAD) -log $(LOGS)/eco_paths_$${pair%%:*}.log scripts/eco_paths.tcl > /dev/null || exit 1; \
 	done
 
@@ -397,3 +403,93 @@ check-eco-bad: $(FLOW)/6_final.odb
 $(eval $(call stamp,eco_gds,scripts/stream_gds.py $(ECO)/6_final.odb))
 $(ECO)/6_final.gds: $(STAMPS)/eco_gds.sha256
 	$(PYTHON_EXE) scripts/stream_gds.py $(PLATFORM) $(ECO)/6_final.def $@ > $(LOGS)/eco_gds.log
+$(ECO)/6_final.spef: $(ECO)/6_final.odb ;
+
+# release 1.3: an ECO on release 1.2's routed database
+# Every input of release 1.2's database stays as it was, flow/frozen_eco.tcl
+# and eco/*.patch among them. The change to the RTL and the testbench is a
+# patch in eco/csr, applied to a copy of release 1.2's sources in
+# build/csr_eco/src, and the change list goes onto release 1.2's 6_final.
+
+.PHONY: csr-src csr-synth csr-eco csr-changes csr-start check-csr-eco-bad
+
+csr-src: $(CSR_SRC)/.applied
+csr-synth: $(CSR_ECO)/1_synth.v
+csr-eco: $(CSR_ECO)/6_final.odb
+
+$(eval $(call stamp,csr_src,$(STAMPS)/eco_src.sha256 $(CSR_PATCHES)))
+$(CSR_SRC)/.applied: $(STAMPS)/csr_src.sha256 $(ECO_SRC)/.applied
+	rm -rf $(CSR_SRC)
+	mkdir -p $(CSR_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(CSR_SRC)/
+	for patch in $(CSR_PATCHES); do \
+	    patch -s -d $(CSR_SRC) -p1 < $$patch || { echo "FAIL $$patch does not apply" >&2; exit 1; }; \
+	done
+	touch $@
+
+# synthesis of the new RTL, for the change list and for equivalence
+CSR_RTL := $(addprefix $(CSR_SRC)/,$(RTL))
+$(eval $(call stamp,csr_synth,$(RTL) $(ECO_PATCHES) $(CSR_PATCHES) flow/config.mk flow/synth.tcl \
+    flow/constraints/ifu_func.sdc $(STAMPS)/platform.sha256))
+$(CSR_ECO)/1_synth.v: $(STAMPS)/csr_synth.sha256 $(CSR_SRC)/.applied $(PLATFORM)/.built
+	rm -rf $(CSR_ECO)/orfs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk IFU_ROOT=$(CURDIR) \
+	    WORK_HOME=$(CURDIR)/$(CSR_ECO)/orfs NUM_CORES=$(THREADS) VERILOG_FILES="$(abspath $(CSR_RTL))" \
+	    DONT_USE_CELLS="$(DONT_USE)" synth
+	cp $(CSR_ECO)/orfs/results/asap7/ifu/base/1_2_yosys.v $@
+
+# the start: release 1.2's final database, byte for byte
+csr-start: $(ECO)/6_final.odb
+	@sha256sum -c eco/csr/release_1_2.sha256 || { echo "FAIL $(ECO)/6_final.odb is not release 1.2's" >&2; exit 1; }
+
+# The change list is generated from release 1.2's routed netlist and the new
+# RTL's synthesis, and the committed copy must be what the script writes. It
+# also writes release 1.2's netlist for equivalence (build/eco/1_synth_eco.v)
+# with the same change.
+csr-changes: $(ECO)/6_final.odb $(CSR_ECO)/1_synth.v $(ECO)/1_synth_eco.v
+	$(PYTHON_EXE) scripts/eco_csr_changes.py $(PLATFORM)/lib/NLDM $(ECO)/6_final.v $(ECO)/6_final.def \
+	    $(CSR_ECO)/1_synth.v $(CSR_ECO)/ifu_csr_changes.tcl $(ECO)/1_synth_eco.v $(CSR_ECO)/1_synth_eco.v
+	@diff eco/csr/ifu_csr_changes.tcl $(CSR_ECO)/ifu_csr_changes.tcl || { \
+	    echo "FAIL eco/csr/ifu_csr_changes.tcl is not what scripts/eco_csr_changes.py writes" >&2; exit 1; }
+
+$(CSR_ECO)/1_synth_eco.v: $(CSR_ECO)/1_synth.v $(ECO)/6_final.odb $(ECO)/1_synth_eco.v
+	$(MAKE) csr-changes
+
+# the round, and its route again after DRT-1231 in a session of its own
+$(eval $(call stamp,csr_eco,flow/csr_eco.tcl $(STAGE_INPUTS) flow/hold.tcl eco/csr/ifu_csr_changes.tcl \
+    $(ECO)/6_final.odb $(ECO)/6_final.spef))
+$(CSR_ECO)/6_final.odb: $(STAMPS)/csr_eco.sha256
+	$(MAKE) csr-start csr-changes
+	@mkdir -p $(LOGS)
+	rm -f $@ $(CSR_ECO)/route_try*.odb
+	$(OPENROAD) -log $(LOGS)/csr_eco.log flow/csr_eco.tcl
+	for try in 2 3; do \
+	    test -f $(CSR_ECO)/route_try$$try.odb || break; \
+	    ECO_ROUTE_TRY=$$try $(OPENROAD) -log $(LOGS)/csr_eco_try$$try.log flow/csr_eco.tcl || exit 1; \
+	done
+	test -f $@ || { echo "FAIL the ECO wrote no database" >&2; exit 1; }
+$(CSR_ECO)/6_final.def $(CSR_ECO)/6_final.v: $(CSR_ECO)/6_final.odb ;
+
+$(eval $(call stamp,csr_gds,scripts/stream_gds.py $(CSR_ECO)/6_final.odb))
+$(CSR_ECO)/6_final.gds: $(STAMPS)/csr_gds.sha256
+	$(PYTHON_EXE) scripts/stream_gds.py $(PLATFORM) $(CSR_ECO)/6_final.def $@ > $(LOGS)/csr_gds.log
+
+# the ECO's checks on bad inputs, each of which must fail: the start check on
+# another database, the change list against release 1.2's own RTL, and the
+# bench's control-reset case with the bound checks on release 1.2's RTL
+check-csr-eco-bad: $(ECO)/6_final.odb $(ECO)/1_synth.v $(CSR_SRC)/.applied
+	@mkdir -p build/checks/csr_eco
+	sed 's|build/eco/6_final.odb|build/flow/6_final.odb|' eco/csr/release_1_2.sha256 > build/checks/csr_eco/other_start.sha256
+	if sha256sum -c build/checks/csr_eco/other_start.sha256; then \
+	    echo "FAIL another database passed as release 1.2's" >&2; exit 1; fi
+	if $(PYTHON_EXE) scripts/eco_csr_changes.py $(PLATFORM)/lib/NLDM $(ECO)/6_final.v $(ECO)/6_final.def \
+	    $(ECO)/1_synth.v build/checks/csr_eco/old_rtl_changes.tcl; then \
+	    echo "FAIL the change list matched release 1.2's own RTL" >&2; exit 1; fi
+	if $(PYTHON_EXE) scripts/check_internal.py --rtl $(ECO_SRC)/rtl --checks $(CSR_SRC)/tb/internal \
+	    --design eco/csr/design.json --run "+test=review +case=R6 +verilator+error+limit+100" \
+	    --out build/checks/csr_eco/internal_old_rtl; then \
+	    echo "FAIL the control-reset case passed on release 1.2's RTL" >&2; exit 1; fi
+	grep -q 'cmd_toggle went from' build/checks/csr_eco/internal_old_rtl/run.*.log || { \
+	    echo "FAIL the bound check saw no toggle change in a control-reset edge on release 1.2's RTL" >&2; exit 1; }
+	grep -q 'R6: STATUS .* after axi_rst_n alone with every toggle at 1' build/checks/csr_eco/internal_old_rtl/run.*.log || { \
+	    echo "FAIL the bench saw no command fire in a control reset on release 1.2's RTL" >&2; exit 1; }

@@ -44,8 +44,8 @@ R15 to R20 come from a second reading of the plan after the RTL was written. R15
    * - R6
      - (a) `axi_rst_n` alone clears a command toggle that was 1, and the core sees an edge. (b) `rst_n` alone clears the core's copy while the toggle stays 1, and the command runs again
      - High
-     - On its own reset the core side loads its copy from the toggle, and while `axi_rst_n` is asserted the copy follows the toggle
-     - CASE R6
+     - On its own reset the core side loads its copy from the toggle, and while `axi_rst_n` is asserted the copy follows the toggle. The toggles clear only in an edge in which `axi_active` is already low, so the mask is closed before a toggle changes, however the reset tree orders the two registers
+     - CASE R6, and in `make check-internal` the bound check of `ifu_csr`, which makes `axi_active` take each control reset one edge late
    * - R7
      - Counters on `axi_clk` miss one-cycle events of `clk`, so a full-rate count reads half
      - Medium

@@ -75,8 +75,8 @@ A `clk` reset (`rst_n` low):
 A control reset (`axi_rst_n` low):
 
 * `s_axi_awready`, `s_axi_wready`, `s_axi_arready`, `s_axi_bvalid` and `s_axi_rvalid` are low from the second `axi_clk` edge after `axi_rst_n` falls until the first `axi_clk` edge after the synchroniser releases the slave. A transfer in flight is abandoned, and the master must start it again.
-* Every control register returns to its reset value, and fetch continues under those values. Counters and status on `clk` keep counting.
-* No command fires. While `axi_rst_n` is low the core side's copy of each command toggle follows the register.
+* Every control register returns to its reset value, and fetch continues under those values. `CTRL` and `ERRINJ` take it from the second `axi_clk` edge after `axi_rst_n` falls, and the `CMD` toggles from the third. Counters and status on `clk` keep counting.
+* No command fires, in whatever order the reset reaches the slave's registers. The toggles clear one `axi_clk` edge after the core side stops taking commands, and while `axi_rst_n` is low the core side's copy of each command toggle follows the register.
 * After release, a transfer offered in the first `axi_clk` cycle in which the ready signals are high is accepted.
 
 Predictor enqueue (west)

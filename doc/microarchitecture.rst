@@ -309,10 +309,10 @@ Reset
    * - Reset
      - Effect
    * - `rst_n`
-     - Through `u_rst_sync`, a synchronous reset of every `clk` register except the pass-through and the command copies. The FTQ, G to F3, replay registers, way predictor, miss registers, fill buffers, counters and sticky bits clear, the epoch is 0, and the sweep state is set so that the sweep starts on release. `STATUS` reads 0 while the reset is asserted
+     - Through `u_rst_sync`, a synchronous reset of every `clk` register except the pass-through and the command copies. The FTQ, G to F3, replay registers, way predictor, miss registers, fill buffers, counters and sticky bits clear, the epoch is 0, and the sweep state is set so that the sweep starts on release. Counters and `STATUS` read 0 in a read accepted two `clk` cycles after the reset falls
    * - `axi_rst_n`
-     - Through `u_axi_rst_sync`, a synchronous reset of the slave and of `CTRL`, `CMD` and `ERRINJ`
+     - Through `u_axi_rst_sync`, a synchronous reset of the slave and of `CTRL`, `CMD` and `ERRINJ`. The `CMD` toggles clear only in an edge in which `axi_active` is already low, one edge after the rest
    * - Command copies
-     - The three `clk` copies of the `CMD` toggles load the toggles in every cycle, in either reset too. A command fires only when a toggle differs from its copy, the slave is out of reset, and `clk` is out of reset, so neither reset alone fires a command
+     - The three `clk` copies of the `CMD` toggles load the toggles in every cycle, in either reset too. A command fires only when a toggle differs from its copy, `axi_active` is high, and `clk` is out of reset. `axi_active` is the slave's own out-of-reset register. Because a toggle clears only once `axi_active` is low, the mask is closed before any toggle changes, in whichever edge the reset reaches each of the two registers, so neither reset alone fires a command
    * - `test_mode`
      - Both synchronisers pass their reset pin straight through, and every clock gate is open

@@ -17,7 +17,7 @@ read_view_libraries $platform $corner
 # routed database and constraints
 # The constraints are read on the extracted wires, so the register that
 # at_mean_arrival takes as the reference is chosen on the routed clock tree.
-# the released database, release 1.2's ECO unless FINAL_DB names another
+# the released database, as make names it in FINAL_DB
 set database build/flow/6_final.odb
 if {[info exists ::env(FINAL_DB)]} {
     set database $::env(FINAL_DB)

@@ -9,7 +9,7 @@ set netlist $root/build/views/ifu.v
 set metals {M1 M2 M3 M4 M5 M6 M7}
 set above {V7 M8 V8 M9 V9 Pad}
 
-# the released database, release 1.2's ECO unless FINAL_DB names another
+# the released database, as make names it in FINAL_DB
 set database build/flow/6_final.odb
 if {[info exists ::env(FINAL_DB)]} {
     set database $::env(FINAL_DB)

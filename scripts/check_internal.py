@@ -8,7 +8,7 @@ import shlex
 import subprocess
 import sys
 
-CHECKS = ["tb/internal/icg_model.sv", "tb/internal/ifu_internal_checks.sv"]
+CHECKS = ["icg_model.sv", "ifu_internal_checks.sv"]
 FLAGS = ["--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
          "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--x-initial", "unique", "--x-assign", "unique",
          "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1"]
@@ -19,11 +19,13 @@ def main():
     parser.add_argument("--rtl", default="rtl", help="folder that holds the design's files under their own names")
     parser.add_argument("--out", default="build/checks/internal")
     parser.add_argument("--design", default="design.json", help="design description that names the bench")
+    parser.add_argument("--checks", default="tb/internal", help="folder that holds the bound checks")
+    parser.add_argument("--run", action="append", help="plusargs of one run in place of the bench's list")
     args = parser.parse_args()
     design = json.loads(pathlib.Path(args.design).read_text())
     bench = design["bench"]
     rtl = [str(pathlib.Path(args.rtl) / pathlib.Path(name).name) for name in design["files"]]
-    files = rtl + CHECKS + bench["files"]
+    files = rtl + [str(pathlib.Path(args.checks) / name) for name in CHECKS] + bench["files"]
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     command = ["verilator", *FLAGS, "--timescale", bench.get("timescale") or "1ns/1ps", "--top-module", bench["top"],
@@ -59,7 +61,7 @@ def main():
         passed = not trouble and code == 0 and body[-1:] == ["BENCH PASS"]
         return name, passed, trouble[0] if trouble else (body[-1] if body else "no output")
 
-    runs = [shlex.split(entry) for entry in bench["plusargs"]]
+    runs = [shlex.split(entry) for entry in (args.run or bench["plusargs"])]
     with concurrent.futures.ThreadPoolExecutor(4) as pool:
         results = list(pool.map(run, runs))
     for name, passed, text in results:

@@ -1,5 +1,5 @@
-# Worst setup and hold path through each cell that release 1.2's ECO added
-# (the change list's eco_* cells and the round's eco_hold_* delay cells), in
+# Worst setup and hold path through each cell that the ECOs added (the
+# change lists' eco_* cells and the rounds' eco_hold_* delay cells), in
 # mode func at one corner a session (EP_CORNER: slow, typical or fast).
 # It reads the final database and, unless EP_SPEF names another file, the
 # SPEF that the view session of the same corner extracted from it

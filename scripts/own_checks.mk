@@ -72,7 +72,8 @@ check-scan: $(SCAN_OUT)/obj/Vscan_tb
 
 # four-state reset
 RESET_X_STAMP := $(if $(filter build/flow/1_synth.v,$(RESET_X_NETLIST)),build/flow/stamps/synth.sha256,$(if \
-    $(filter build/eco/1_synth.v,$(RESET_X_NETLIST)),build/flow/stamps/eco_synth.sha256))
+    $(filter build/eco/1_synth.v,$(RESET_X_NETLIST)),build/flow/stamps/eco_synth.sha256,$(if \
+    $(filter build/csr_eco/1_synth.v,$(RESET_X_NETLIST)),build/flow/stamps/csr_synth.sha256)))
 
 $(RESET_X_OUT)/reset_x_tb.vvp: $(RESET_X_OUT)/netlist.sha256 tb/reset_x/reset_x_tb.sv rtl/ifu_pkg.sv $(CELL_MODELS) $(MACRO_MODELS)
 	iverilog -g2012 -o $@ -s reset_x_tb rtl/ifu_pkg.sv tb/reset_x/reset_x_tb.sv $(RESET_X_NETLIST) \
@@ -88,10 +89,11 @@ check-reset-x: $(RESET_X_OUT)/reset_x_tb.vvp
 # bench that INTERNAL_DESIGN names
 INTERNAL_RTL ?= rtl
 INTERNAL_DESIGN ?= design.json
+INTERNAL_CHECKS ?= tb/internal
 .PHONY: check-internal
 
 check-internal:
-	$(PYTHON_EXE) scripts/check_internal.py --rtl $(INTERNAL_RTL) --design $(INTERNAL_DESIGN) \
+	$(PYTHON_EXE) scripts/check_internal.py --rtl $(INTERNAL_RTL) --design $(INTERNAL_DESIGN) --checks $(INTERNAL_CHECKS) \
 	    --out $(CHECKS)/internal$(if $(filter rtl,$(INTERNAL_RTL)),,_$(subst /,_,$(INTERNAL_RTL)))
 
 .DEFAULT_GOAL := $(previous_goal)
