@@ -59,18 +59,45 @@ def change_list(routed, places, leaves_runs):
 
     def nearest(candidates, point):
         def distance(net):
-            x, y = places.get(routed.driver[net][0], (0, 0))
+            x, y = places.get(routed.driver.get(net, ("",))[0], (0, 0))
             return abs(x / 1000.0 - point[0]) + abs(y / 1000.0 - point[1])
         return min(sorted(candidates), key=distance)
 
     lines = []
 
+    # the registers and ports that a net's logic reads
+    cones = {}
+
+    def support(net):
+        if net in cones:
+            return cones[net]
+        if net in ("1'b0", "1'b1"):
+            return frozenset()
+        leaf = routed.leaf(net)
+        if leaf is not None:
+            return frozenset([leaf])
+        name, pin = routed.driver[net]
+        master, pins = routed.cells[name]
+        if master.startswith(('TIEHI', 'TIELO')):
+            return frozenset()
+        names, _ = routed.functions[(master, pin)]
+        cones[net] = frozenset().union(*(support(pins[x]) for x in names))
+        return cones[net]
+
+    # A net whose values match on the random patterns can still differ in
+    # a rare case, such as a register write, so a net qualifies only when
+    # its logic reads nothing but the leaves of the wanted value.
+    def exact(candidates, leaves):
+        return [net for net in candidates if net in added or support(net) <= leaves]
+
+    added = set()
+
     # a net of the wanted value, or an inverter on its complement
-    def literal(sig, name, point):
-        candidates = by_signature.get(sig, [])
+    def literal(sig, name, point, leaves):
+        candidates = exact(by_signature.get(sig, []), leaves)
         if candidates:
             return nearest(candidates, point)
-        complement = by_signature.get(inverse(sig), [])
+        complement = exact(by_signature.get(inverse(sig), []), leaves)
         if not complement:
             sys.exit(f'FAIL no net carries {name}')
         inverted = f'eco_{name}'
@@ -79,7 +106,7 @@ def change_list(routed, places, leaves_runs):
         lines.append(f'eco_connect eco_{name}_inv A {nearest(complement, point)}')
         lines.append(f'eco_connect eco_{name}_inv Y {inverted}')
         by_signature[sig] = [inverted]
-        routed.driver[inverted] = (f'eco_{name}_inv', 'Y')
+        added.add(inverted)
         return inverted
 
     # the slave's reset as the synchroniser gives it, with its test bypass
@@ -89,6 +116,7 @@ def change_list(routed, places, leaves_runs):
         test_mode, pin = leaves('port:test_mode'), leaves('port:axi_rst_n')
         in_reset.append(~((test_mode & pin) | (~test_mode & settled)) & leaves.mask)
     in_reset = tuple(in_reset)
+    reset_leaves = {'register:u_axi_rst_sync.stages[1]/QN', 'port:test_mode', 'port:axi_rst_n'}
     active = q('u_csr.axi_active')
 
     for k in range(TOGGLES):
@@ -105,9 +133,10 @@ def change_list(routed, places, leaves_runs):
 
         lines.append('')
         lines.append(f'# command toggle {k}')
-        inputs = [literal(in_reset, 'control_reset', point),
-                  literal(active, 'axi_active', point),
-                  literal(q(f'u_csr.cmd_toggle[{k}]'), f'cmd_toggle_{k}', point)]
+        inputs = [literal(in_reset, 'control_reset', point, reset_leaves),
+                  literal(active, 'axi_active', point, {'register:u_csr.axi_active/QN'}),
+                  literal(q(f'u_csr.cmd_toggle[{k}]'), f'cmd_toggle_{k}', point,
+                          {f'register:u_csr.cmd_toggle[{k}]/QN'})]
         new = f'eco_cmd_toggle_d_{k}'
         lines.append(f'eco_add_net {new}')
         lines.append(f'eco_add_cell eco_cmd_toggle_hold_{k} AO31x2_ASAP7_75t_R {point[0]:.3f} {point[1]:.3f}')
