@@ -36,7 +36,7 @@ Both are on M5, 144 bits each side of the centre line with a 3 um gap at the cen
 scripts/check_floorplan.tcl fails when any bit pair is apart.
 The pin order for the neighbours' floorplans is kept in doc/pins, one file for each edge, as written by scripts/pin_order.tcl from the routed database.
 `make views` writes the files again to build/views/pins and stops when they differ from doc/pins.
-The files in doc/pins were written from CL3's database, and the views of CL3, of CL10 (release 1.1) and of CL12 (release 1.2) matched them.
+The files in doc/pins were written by the views of CL13 (release 1.3). Their pin lines are those written from CL3's database, which the views of CL10 (release 1.1) and CL12 (release 1.2) also matched.
 
 In the SDC files the port budgets count from the clock arrival at one register, named by `-reference_pin`, which is the register nearest the mean arrival at TT.
 
@@ -118,6 +118,7 @@ The arcs assume an input slew close to a BUFx2's (about 40 ps at SS on the clock
 
 The columns marked 1.1 are the delivered views of release 1.1, checked in CL10's own make (runs/cl10_release_1_1.rst).
 The columns marked 1.2 are the delivered views of release 1.2, written with 9f01a1b's output tables and 37db8a7's reset arcs from CL12's final database and checked in CL12's own make (runs/cl12_release_1_2.rst); in 1.2 the inputs' setup rows also count `rst_n` and `axi_rst_n` (957 ports), which 1.1's check listed without comparing.
+The delivered views of release 1.3 were written by the same scripts from CL13's final database and passed the same check in CL13's own make, with 5,402 port checks a corner and none outside the tolerance; their differences were not tabulated here.
 A positive difference is optimistic, and the report gives slacks to 0.1 ps.
 Each input's check arcs count its data from the port, with the delay of its driving cell into the port net's whole load taken off, so the chip's timer, which drives the model pin into that capacitance, finds the block's own slack.
 No port was outside the check's tolerance, and the hold side is at most 0.1 ps optimistic, so a neighbour's hold check needs no margin against the model.
@@ -134,7 +135,7 @@ Clocks
 The block's constraints add those 30 ps to the uncertainty of paths between the two clocks.
 Inside the block both trees end at the same mean insertion delay, within 30 ps at every corner (scripts/check_clocks.tcl), so the chip balances the two ports as one.
 
-.. list-table:: Mean clock arrival at the registers (sign-off run S13 of release 1.2, routed and extracted)
+.. list-table:: Mean clock arrival at the registers (sign-off run S13 of release 1.2, routed and extracted; S15 of release 1.3 read the means at the port registers within 0.1 ps of these)
    :header-rows: 1
 
    * - Corner
@@ -162,8 +163,8 @@ Inside the block, flow/pdn.tcl draws rails on M1 and M2 along every row, north-s
 Every third M7 strap of a net runs under a feed column, and each feed point is an M7 pin on that strap.
 The reasons for the widths and pitches are in doc/floorplan.rst (Power grid).
 
-The tables below are written by `make grid-table GRID_RUN=S13` (scripts/grid_table.py) from the routed database build/eco/6_final.odb and from the output of sign-off run S13 on that database in build/signoff/full (report.json and the IR solver's files in ir/).
-Every figure in them is from S13, on the delivered database of run CL12 (release 1.2).
+The tables below are written by `make grid-table GRID_RUN=S15` (scripts/grid_table.py) from the routed database build/csr_eco/6_final.odb and from the output of sign-off run S15 on that database in build/signoff/full (report.json and the IR solver's files in ir/).
+Every figure in them is from S15, on the delivered database of run CL13 (release 1.3).
 Coordinates are centres from the die's lower-left corner.
 
 .. include:: grid_feeds.rst
@@ -182,7 +183,7 @@ The current of a feed point is the sum over the resistors that have one end on M
 The window is needed because the solver places M7 nodes 0.64 um apart along a strap, which can miss a 0.544 um pin, so the source node of VDD 1 lies at y = 19.200 um, just south of its pin.
 Summing magnitudes is right only while every such resistor carries current away from the point, so the script fails unless each net's feed currents add up to the workload power over the supply within 1%.
 
-The drop is S13's static analysis with the workload's power at TT and ideal sources at the feed points, and both nets are within the specification's 3% (21 mV).
+The drop is S15's static analysis with the workload's power at TT and ideal sources at the feed points, and both nets are within the specification's 3% (21 mV).
 VSS is the worse net, with 3.8 mV to spare at the west data macro (`u_bank_even.u_data_0`), where its nearest column is 20 um further in than the VDD column.
 The largest currents enter near the data macros, which draw the most per area.
 
@@ -203,7 +204,7 @@ Electromigration limits of the pins and straps, the drop at the SS and FF corner
 Power
 -----
 
-On the workload of the testbench, at TT with the extracted parasitics and the workload's own activity, the block draws 70.9 mW (S13, on CL12's database; S10 on release 1.1's read the same), of which 52.5 mW is the macros, 5.4 mW the clock trees and 1.4 mW leakage.
+On the workload of the testbench, at TT with the extracted parasitics and the workload's own activity, the block draws 70.9 mW (S15, on CL13's database; S13 and S10 on release 1.2's and 1.1's read the same), of which 52.5 mW is the macros and 1.4 mW leakage (S15), and 5.4 mW the clock trees (S13).
 The macro power adds the specification's 3 mW for each data macro and 2 mW for each tag macro, all reading every cycle, to their Liberty figures, and the macros have only a typical model, so the figure is an estimate.
 The grid's drop at that power is given under Power grid.
 

@@ -1,6 +1,48 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of `ifu` is commit 204be1d.
+`make signoff SIGNOFF_ARGS=--record` (CL13) ran in one clone with build/ a link of its own and an empty HOME, on 15 AMD EPYC cores, and is recorded in runs/cl13_release_1_3.rst.
+The clone was made at a1431a4, whose `make eco` rebuilt release 1.1's and release 1.2's databases from an empty build/ with their sha256 (999ad1847274... and 68e47a5dc5b1...), and was then fast-forwarded to the commits of 1.3, where each `make signoff` redid only the steps whose inputs had changed: the 1.3 ECO, its GDS, the views and the checks.
+Its sign-off run S15 ended SIGNOFF PASS with 28 checks passing, the frozen check among them, and none open, every own check passed in the same make, and `signoff run --release` (R14) then passed on the same database.
+
+1.3 mends the control reset's guard against a command.
+In 1.2 the control reset cleared the `CMD` toggles in the same `axi_clk` edge as `axi_active`, the register that masks commands on the core side.
+A reset that reached the toggles one edge before `axi_active`, which the reset tree allows, cleared a toggle while the mask was still open, and the core side's copy, loaded from the old toggle, fired that command: a control reset alone could clear the sticky status bits or the counters, or start an invalidate sweep.
+From 1.3 a toggle clears only in an edge in which `axi_active` is already low, so the mask is closed before any toggle changes.
+The `CMD` toggles now take the control reset at the third `axi_clk` edge after `axi_rst_n` falls, one edge after the other control registers (doc/interface.rst, control reset).
+Nothing else changes at the ports, and the outline, pins, floorplan and locked limits are those of 1.2.
+
+The change is an ECO on release 1.2's routed database.
+Every input of release 1.2's stages is as at 77e5e78, so `make signoff` rebuilds 1.1's and 1.2's databases first, and `make csr-start` stops unless build/eco/6_final.odb has 1.2's sha256.
+The RTL and testbench changes are patches in eco/csr, applied to a copy of 1.2's sources in build/csr_eco/src.
+The change list eco/csr/ifu_csr_changes.tcl, which scripts/eco_csr_changes.py generates from 1.2's routed netlist and checks by simulation against the new RTL's synthesis, adds one AO31 a toggle, which ORs "reset, `axi_active` and the toggle" into the toggle's D input, and one inverter for `axi_active`.
+flow/csr_eco.tcl applies it on 1.2's database and extracted wires with every start cell locked, as flow/frozen_eco.tcl does for 1.2, and signoff/ifu_csr_eco.toml signs off the result with the same limits and a [frozen] table on 1.2's 6_final.
+
+The testbench's case R6 gains a part in which `axi_rst_n` comes alone with every toggle at 1, both sticky bits set and the counters running.
+`make check-internal` runs the bench with a bound check of `ifu_csr` that makes `axi_active` take each control reset one edge late, as a later branch of the reset tree would, and that fails when a toggle changes in a control-reset edge while `axi_active` is high.
+On 1.2's RTL both fail (`make check-csr-eco-bad`): the bound check sees the toggles go from 111 to 000 with `axi_active` high, and R6 reads `STATUS` 0x1, the sticky bits cleared and a sweep running.
+
+Results
+~~~~~~~
+
+Against S13 (release 1.2), S15 has setup +9.0 ps at SS (+8.8), hold +8.0 ps at FF (+8.0) and +13.1 and +13.7 ps at SS and TT (+12.8 and +13.5), removal in `shift` +73.1 ps at FF (+73.2), port skew 49.2 ps (49.1), clock slew 50.9 ps (50.9), 64,927 placed cells (64,923), SLVT 7.9% (7.9%), 657,389 um of wire (657,323), IR drop 2.46% (2.46%) and 70.9 mW on the workload (70.9 mW, an estimate).
+The frozen check found 4 cells added and none removed, resized or moved against 1.2's database, with placement, pins, pin order, outline, ports and clock tree unchanged, and 208 nets rerouted.
+The views passed their checks with 5,402 port checks a corner and none outside the tolerance.
+
+The first sign-off run of 1.3, S14, failed `equiv` and `rtl` on toggles 1 and 2: the change list had taken the toggles' write logic for their values, which no random pattern of the generator told apart.
+The generator now keeps a net only when its logic reads nothing but the registers and ports of the wanted value (204be1d), and S15 proved every register of the layout equal to the netlist for equivalence.
+
+Known limits
+~~~~~~~~~~~~
+
+* A single run from an empty build/ at 204be1d was not made. Release 1.1's and 1.2's databases were built from an empty build/ at a1431a4, whose inputs to those stages are the same, and their sha256 were checked before the 1.3 ECO.
+* The bound check that stands for the reset tree's skew runs in `make check-internal` only, on the RTL, since it forces an internal register. The sign-off bench cannot tell 1.3's toggles from 1.2's in a zero-delay run.
+* The known limits of 1.2 stand, among them the worst setup path through 1.2's OR on `u_miss.written[15]` (+9.0 ps in S15) and the view extraction's 3.3 ps of pessimism on it (EP1, not measured again), equivalence against the patched netlist for equivalence rather than a fresh synthesis, the two costs of the 1.2 rule, the weaknesses of its bench cases, and the sha256 shown only on the AMD EPYC machine kind.
+
 Release 1.2
 -----------
 

@@ -739,3 +739,39 @@ From C1 on, clocks are propagated through the built trees.
      - a099c53, a clean clone with an empty HOME
      - .ci/run
      - pass in 966 s, alone on the machine
+   * - F9
+     - 0e469d5's eco/csr patches in a scratch copy of release 1.2's sources, `scripts/check_internal.py`
+     - the bench with the bound checks, `+test=review +case=R6`, on release 1.2's RTL and on 1.3's, then all ten runs on 1.3's
+     - release 1.2's RTL fails: the bound check sees `cmd_toggle` go from 111 to 000 with `axi_active` high, and R6 reads `STATUS` 0x1 (sticky bits cleared, a sweep running); 1.3's RTL passes all ten runs
+   * - F10
+     - 0e469d5, `signoff run signoff/ifu_csr_eco.toml --only lock,design,bench,coverage,mutants`
+     - function checks of release 1.3
+     - PASS; 777 of 777 lines and 340 of 342 branches, mutants 28 of 30 and 20 of 20 (survivors 16 and 19, as before)
+   * - CI24
+     - 0e469d5, a clean clone with an empty HOME
+     - .ci/run
+     - pass in 1,385 s beside the rebuild of release 1.1's clock trees and detailed route
+   * - T1
+     - 0e469d5's flow/csr_eco.tcl, stopped before the route, on release 1.1's 5_2_detail_route database and SPEF
+     - the change list (4 cells), estimates, hold scope, legalisation with every start cell locked
+     - 4 cells added, 70,156 start cells in place, 0 delay cells (the reconnected pins at +24.7 ps of hold or more), 20 nets to route
+   * - CL13
+     - a1431a4, then 440b90c, ef37303 and 204be1d in the same clone (runs/cl13_release_1_3.rst)
+     - `make eco` from an empty build/, then `make signoff SIGNOFF_ARGS=--record` at each later commit
+     - release 1.1's and 1.2's databases with their sha256 (999ad1847274..., 68e47a5dc5b1...); 1.3's round: 4 cells, 70,855 start cells in place, 12 nets routed to 0 markers
+   * - S14
+     - ef37303, CL13's database from 440b90c's change list, with `--record`
+     - `signoff run signoff/ifu_csr_eco.toml`, in full, in CL13's make
+     - FAIL on `equiv` and `rtl`: `u_csr.cmd_toggle[1]` and `[2]` differ, because the change list took the toggles' write logic for their values; 26 pass, frozen included; setup +9.0 ps, hold +8.0 ps at FF; every own check passes
+   * - CK1
+     - 440b90c, `make check-csr-eco-bad` in CL13's clone
+     - the start check, the change-list generator and the control-reset case on bad inputs
+     - each fails as it must: `build/flow/6_final.odb: FAILED`, `FAIL 9 register inputs differ`, and on release 1.2's RTL the bound check and R6 fail
+   * - S15
+     - 204be1d, CL13's final database (build/csr_eco), with `--record`
+     - `signoff run signoff/ifu_csr_eco.toml`, in full, in CL13's make
+     - PASS: 28 pass, frozen included; setup +9.0 ps at SS, hold +8.0 ps at FF in both modes, removal +73.1 ps (`shift`, FF), port skew 49.2 ps, clock slew 50.9 ps, IR drop 2.46%; frozen: 4 cells added, 0 removed, resized or moved, 208 nets rerouted; `equiv` proves every register; every own check passes; release 1.3 (runs/cl13_release_1_3.rst)
+   * - R14
+     - 204be1d, CL13's final database, after S15
+     - `make release`: `signoff run signoff/ifu_csr_eco.toml --release`, in CL13's clone, 18 minutes
+     - PASS: 29 pass; `record` compares the 18 recorded figures with S15's `ifu_csr_eco` rows; lock not applicable in the clone (runs/cl13_release_1_3.rst)
