@@ -34,7 +34,7 @@ Each make redid only the steps whose inputs had changed. No stage of release 1.1
      - the copy of the sources, the new RTL's synthesis, the change list, the round, the GDS, the views
      - stopped at the pin-order comparison: doc/pins named build/eco/6_final.odb in its header lines, the views build/csr_eco/6_final.odb; every pin line was equal
    * - ef37303 (doc/pins from the new views)
-     - 03:18
+     - 03:18:25
      - the sign-off run S14 and the own checks
      - S14 SIGNOFF FAIL on `equiv` and `rtl`, every own check passing
    * - 204be1d (the change list's fix)
@@ -44,10 +44,10 @@ Each make redid only the steps whose inputs had changed. No stage of release 1.1
 
 So the release was not signed off by one uninterrupted run from an empty build/ at its own commit.
 Its stages of release 1.1 and 1.2 were built from an empty build/ at a1431a4 in the same clone, and the checked sha256 of both databases ties them to CL10 and CL12.
-A clean run of 204be1d from an empty build/ takes about four hours and did not fit the session after the change list existed.
+A run of 204be1d from an empty build/ would take about 4 hours 40 minutes and did not fit the session once the change list existed.
 
 S14: the change list picked a toggle's next value
-------------------------------------------------
+-------------------------------------------------
 
 The round of 440b90c added the 4 cells of the change list with every start cell in place, and S14 passed every check but two:
 

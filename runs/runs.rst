@@ -775,3 +775,7 @@ From C1 on, clocks are propagated through the built trees.
      - 204be1d, CL13's final database, after S15
      - `make release`: `signoff run signoff/ifu_csr_eco.toml --release`, in CL13's clone, 18 minutes
      - PASS: 29 pass; `record` compares the 18 recorded figures with S15's `ifu_csr_eco` rows; lock not applicable in the clone (runs/cl13_release_1_3.rst)
+   * - CI25
+     - ab5add7, a clean clone with an empty HOME
+     - .ci/run
+     - pass in 1,323 s, alone on the machine

@@ -38,7 +38,7 @@ Release 1.2's figures (S13) are in runs/cl12_release_1_2.rst, and the table of b
 | Coverage, mutants | 90%; 85% and 70% | 100% lines, 99.4% branches; 28 of 30 (93.3%) and 20 of 20 | S15 |
 | Frozen (release 1.3's ECO against 1.2's 6_final.odb) | cells moved and removed: 0 | 4 cells added, 0 removed, resized or moved, 208 nets rerouted; placement, pins, pin order, outline, ports and clock tree unchanged | S15 |
 | `make signoff` | aim of 4.5 hours | 3 h 48 min from an empty build/ to release 1.2's database at a1431a4, then 55 min for 1.3's ECO, views and sign-off at 204be1d | CL13 |
-| `make ci` | about 20 minutes | CI25_TIME | CI25 |
+| `make ci` | about 20 minutes | 1,323 s, alone on the machine | CI25 |
 
 ## What is closed and what is open
 
